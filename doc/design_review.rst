@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who worked concrete cases through it. Each finding below is fixed in the
+plan and the specification, and each serious one has a bench run or a flow
+run that shows the fix. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - One shared 32-byte beat bus for all engines drops ``pkt_in_tready`` one
+       cycle in three: 320 Mpps.
+     - serious
+     - Every engine has its own beat bus; ingress feeds the first-pass pair
+       and ``crypto_if`` the resume pair.
+     - ``workload``, ``FIGURE mpps`` at least 480
+   * - DR-02
+     - Fetching the saved vector at the crypto return keeps a holding
+       register for 14 to 16 cycles: 240 to 274 Mpps when every packet
+       resumes.
+     - serious
+     - Only the state word is read at the return. The vector is read when
+       the resume engine's first result beat appears.
+     - ``workload``, ``FIGURE mpps_resume`` at least 480
+   * - DR-03
+     - Reading the head context only after the previous handshake lets plain
+       packets leave one every three cycles.
+     - serious
+     - A release pointer runs up to three contexts ahead of the head.
+     - ``workload``, back-to-back vectors one per cycle
+   * - DR-04
+     - Counted by register, the resume-to-output latency was six cycles.
+     - serious
+     - The first output beat loads in the last Stage B and the merge loads
+       the second beat from the partition pins. Counted by register in the
+       top pipeline note.
+     - ``latency``, ``FIGURE resume_latency``
+   * - DR-05
+     - ESP transport keeps its next header in the encrypted trailer, so an
+       inner TCP header with source port 0x4A10 was parsed as IPv4.
+     - serious
+     - ``crypto_rsp_tuser[8:1]`` returns the next header, and the trailer
+       flag of the save rule makes the first resume compare use it.
+     - ``esp``
+   * - DR-06
+     - 512 + 32 + 64 bits do not fit a 576-bit context, so status and mask
+       of a plain packet had no home.
+     - serious
+     - A 32-bit state word beside the 32-bit mask: exactly nine words.
+     - every run checks ``vec_out_cvalid`` and ``vec_out_status``
+   * - DR-07
+     - IPv6 is 40 bytes and the window 32, so address bytes 32 to 39 were
+       never visible.
+     - moderate
+     - Headers over 32 bytes are split into states of at most 32 bytes.
+     - ``ipv6``
+   * - DR-08
+     - Waiting for the whole header before a slot starts settles at about
+       443 Mpps.
+     - moderate
+     - A slot starts once its first beat is loaded and stalls on a missing
+       byte.
+     - ``workload``
+   * - DR-09
+     - A short ``pkt_rst_n`` during an AHB write made every later
+       acknowledge belong to the wrong access.
+     - serious
+     - Packet reset state handshaked into ``ahb_clk``, ERROR window stated
+       in AHB cycles, packet side disarmed after reset, held fields without
+       reset.
+     - ``resets``
+   * - DR-10
+     - After ``pkt_rst_n`` an old crypto return tagged 4 landed on a new
+       packet in context 4.
+     - serious
+     - The tag carries the ring's lap bit. A return is taken only for a
+       waiting context of the same lap, else consumed, dropped and counted.
+     - ``crypto_errors``, ``resets``, message model
+   * - DR-11
+     - A 32-bit write to a table row without a write mask cleared the rest
+       of the row, and an update between two writes mixed two graphs.
+     - serious
+     - Staging registers and a commit that writes all three tables in one
+       table cycle.
+     - ``table_update``
+   * - DR-12
+     - A 44-byte runt after a 96-byte packet read TCP's data offset from
+       the old packet's bytes.
+     - serious
+     - Byte-valid mask from the header length, truncation on a lookahead or
+       length field past the end, extraction only of valid bytes.
+     - ``runts``
+   * - DR-13
+     - ``scan_en`` and ``test_mode`` registered at the partition pin break
+       shift.
+     - moderate
+     - These pins and the scan ports are not registered.
+     - scan shift simulation
+   * - DR-14
+     - The crossing buses need about 2,184 tracks at the die's centre line
+       against about 2,085.
+     - serious
+     - Fixed role pairs (first pass west, resume east), crypto pins above
+       ``crypto_if``, context store mid-band.
+     - top global route, usage at the cut through the macro row
+   * - DR-15
+     - A0 repaired at 1.0416 ns leaves B0 about 15 ps short at 1.0 GHz.
+     - moderate
+     - A0 repairs against 1.000 ns through global route.
+     - routed A0 timed at 1.000 ns
+   * - DR-16
+     - The estimates left out scan flop area.
+     - moderate
+     - Sizes are derived bottom-up from the first synthesis.
+     - first synthesis, cells by unit
+   * - DR-17
+     - Selecting the pass end after the priority pick made Stage B about
+       0.94 ns.
+     - moderate
+     - Each rule's candidate address is formed in parallel with the
+       compares.
+     - placed timing of the loop at the slow corner
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-18
+     - A 60-byte TCP frame has its window at bytes 34 to 65, past the header
+       length, and the plan's rule truncated it before TCP was extracted.
+     - serious
+     - Window bytes past the header length are invalid. Only the lookahead
+       or length field past the end truncates, and only a missing byte below
+       the header length stalls.
+     - ``runts``
+   * - DR-19
+     - With ``out_ready`` registered at the partition pin, a withdrawn
+       ready reaches the engine after it has loaded both beats, so half a
+       vector could be lost.
+     - serious
+     - ``out_ready`` is a permission for a whole two-beat result, checked
+       two cycles ahead, and the top keeps room for every result so
+       permitted.
+     - ``backpressure``, ``workload``
+   * - DR-20
+     - The mask shares the ninth context word with the state word, so a
+       resumed packet that is written back reads that word three times:
+       320 Mpps.
+     - serious
+     - The mask read by the state fetch is kept in a small buffer until the
+       merge, so the merge reads only the eight vector words.
+     - ``workload``, phase with ``vec_out_ready`` falling now and then
+   * - DR-21
+     - After ``ahb_rst_n`` alone, the old access's late acknowledge could
+       complete a new access that was never performed.
+     - serious
+     - After its reset the AHB side holds new transfers in wait states until
+       a reset handshake shows that the packet side is idle.
+     - ``resets``

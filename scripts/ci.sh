@@ -1,0 +1,66 @@
+#!/bin/bash
+# Runs every CI step, even after a failure, and ends with the plain count line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# Expect a command to fail, and to print a given line when it does.
+step_fails() {
+    local name=$1
+    local says=$2
+    shift 2
+    local log=build/ci/$name.log
+    echo "== $name (must fail): $*"
+    if "$@" >"$log" 2>&1; then
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAILED: the bad input passed"
+    elif grep -q -- "$says" "$log"; then
+        passed=$((passed + 1))
+        echo "   passed: failed as expected"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAILED: no '$says' in $log"
+        tail -n 15 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# FUNCTION
+step bench signoff run signoff/mpp_top.toml --only lock,design,bench --out build/signoff/ci_bench
+
+# RESET CHECK
+step xcheck scripts/xcheck.sh
+step_fails xcheck_bad_input "FAIL" scripts/xcheck.sh --case tests/cases/xcheck_unreset
+
+# IMPLEMENTATION
+step place_parse_engine make place-parse_engine-ci THREADS=8
+step early_parse_engine make early-parse_engine
+step synth_mpp_top make synth-mpp_top THREADS=8
+step early_mpp_top make early-mpp_top
+step floorplan_parse_engine make check-floorplan-parse_engine
+step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

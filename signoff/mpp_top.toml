@@ -1,0 +1,44 @@
+include = "signoff/mpp_top.limits.toml"
+design = "designs/mpp_top.json"
+patience = 4
+
+[files]
+synth = "build/mpp_top/synth.v"
+odb = "build/mpp_top/final.odb"
+gds = "build/mpp_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "parse_engine"
+lef = "build/parse_engine/parse_engine.lef"
+gds = "build/parse_engine/final.gds"
+lib = { slow = "build/parse_engine/parse_engine_slow.lib", typical = "build/parse_engine/parse_engine_typical.lib", fast = "build/parse_engine/parse_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpp_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpp_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement"

@@ -1,0 +1,48 @@
+include = "signoff/parse_engine.limits.toml"
+design = "designs/parse_engine.json"
+
+[files]
+synth = "build/parse_engine/synth.v"
+odb = "build/parse_engine/final.odb"
+gds = "build/parse_engine/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/parse_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/parse_engine/shift.sdc"]
+
+# Partition port budgets: half the period in, 40% out
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement"
