@@ -26,7 +26,7 @@
   "model": "tb/ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "parse_engine"],
   "platform": "asap7",
-  "flow": {"config": "flow/mpp_top/config.mk", "sdc": ["constraints/mpp_top.sdc"]},
+  "flow": {"config": "flow/mpp_top/config.mk", "sdc": ["constraints/mpp_top/func.sdc"]},
   "goal": {"figure": "bench_mpps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

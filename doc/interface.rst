@@ -189,7 +189,9 @@ An AXI4-Stream subordinate laid out as ``pkt_in``. A return carries at most
   valid bit is set, and the valid masks are ORed.
 - A return whose tag names a context that is not waiting, or whose lap bit
   differs, is consumed to its last beat, changes nothing else and increments
-  ``DROP_COUNT``. This covers late, duplicate and unexpected returns. A return
+  ``DROP_COUNT``. This covers late, duplicate and unexpected returns. A late
+  or duplicate return must arrive within 128 allocations of the original,
+  since one lap bit tells only two laps apart. A return
   may arrive before its request has been taken on ``crypto_req``.
 - A return with ``tuser[0]`` set on its first beat is consumed. The saved
   vector is released with its saved containers and mask, ``cause`` 5 and
@@ -412,8 +414,8 @@ When ``end`` and ``save`` are both set, ``save`` applies.
    * - 15:9
      - ``base``, added to the scaled field, or the whole length in mode 0
 
-The engine has ``EXTRACTORS`` extract commands (planned 8). Commands above
-that number are ignored.
+The engine has ``EXTRACTORS`` extract commands, six in this design (the
+parameter accepts 6 to 12). Commands above that number are ignored.
 
 Parse function
 --------------
@@ -498,10 +500,12 @@ Outcomes where requests meet
        vector order at the port stays the arrival order.
    * - A save and the release of the same context
      - Cannot occur: a context is released only after its vector is final.
-   * - A crypto return for a context whose save is still being written
+   * - A crypto return for a context whose first pass has not ended
      - The context is not yet waiting, so the return is dropped and counted.
-       The crypto engine cannot produce this, because the request is sent
-       only after the save is written.
+   * - A crypto return in the cycles after the first pass has ended with a
+       save, before the request is taken on ``crypto_req``
+     - The context waits from the cycle in which its save is accepted, so
+       the return is taken and merged with the saved vector.
    * - Two accepted returns in a row for different contexts
      - Both are parsed. Merge order is free, vector order is arrival order.
    * - A duplicate return for a context that is already resuming or done
@@ -522,8 +526,10 @@ Every packet in flight is dropped, every context is freed, the registers and
 counters are cleared and the engines' slots are emptied. The tables and the
 staging registers keep their contents. The packet source, the crypto engine
 and the vector consumer share this reset and restart at a packet boundary.
-A crypto return that arrives after the reset for a request made before it is
-dropped by the tag check, since no context is waiting.
+The crypto engine must drop every job that it holds when the reset is
+asserted: the ring restarts at context 0 with lap 0, so a job from before the
+reset can carry the tag of a new packet. A return that arrives while no
+context of its tag is waiting is still dropped and counted.
 
 On the AHB side, for a reset held low for at least 8 ``ahb_clk`` cycles:
 
