@@ -227,7 +227,7 @@ An AHB-Lite subordinate with 32-bit data on ``ahb_clk``.
      - Wait states, response, read data
 
 Every transfer crosses into the packet domain, so it takes wait states,
-typically 8 to 14 ``ahb_clk`` cycles. Only one transfer is in progress at a
+typically 5 to 14 ``ahb_clk`` cycles. Only one transfer is in progress at a
 time. ERROR is the usual two-cycle AHB-Lite response.
 
 Address map

@@ -51,7 +51,7 @@ step bench signoff run signoff/mpp_top.toml --only lock,design,bench --out build
 
 # RESET CHECK
 step xcheck scripts/xcheck.sh
-step_fails xcheck_bad_input "FAIL" scripts/xcheck.sh --case tests/cases/xcheck_unreset
+step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests/cases/xcheck_unreset.sv
 
 # IMPLEMENTATION
 step place_parse_engine make place-parse_engine-ci THREADS=8
