@@ -552,12 +552,15 @@ again from 16 ``ahb_clk`` cycles after ``pkt_rst_n`` rises.
 ~~~~~~~~~~~~~~~~~~~
 
 The AHB subordinate and its half of the handshake are reset. Parsing goes on
-undisturbed. While ``ahb_rst_n`` is low the subordinate drives
-``hreadyout`` high and ``hresp`` low and takes no transfer. An access that
-was in progress is performed in the packet domain exactly once or not at
-all, and never with a mix of old and new address or data. After the reset,
-the first transfer is held with wait states until the packet side has
-confirmed the reset, and is then performed normally.
+undisturbed. The subordinate is in reset from the second rising edge of
+``ahb_clk`` after ``ahb_rst_n`` falls until the second rising edge after it
+rises (its synchronizer). While in reset it drives ``hreadyout`` high and
+``hresp`` low and takes no transfer, so the manager, which shares the reset,
+must start none before that edge. An access that was in progress is
+performed in the packet domain exactly once or not at all, and never with a
+mix of old and new address or data. The first transfer whose address phase
+is taken after the reset ends is held with wait states until the packet
+side has confirmed the reset, and is then performed normally.
 
 Scan
 ----

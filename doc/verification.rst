@@ -1,0 +1,317 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``mpp_tb``, written from the interface specification and not from the RTL.
+The design stands once as ``dut`` of ``mpp_top``. The bench drives every port
+from its own models, checks every vector, crypto request and register read
+against a reference model, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+It runs under Verilator (``--binary --timing``), once for each ``+test``
+entry, with ``+period_ns`` setting the ``pkt_clk`` period. ``ahb_clk`` runs
+at 2.0 ns with its edges offset from ``pkt_clk``.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/ref_model.sv``
+     - Reference model: parse function, merge, context lifecycle
+   * - ``tb/parse_graph.sv``
+     - Parse graph programmed into all four engines
+   * - ``tb/packet_factory.sv``
+     - Packet and inner-byte builders, random number generator
+   * - ``tb/scoreboard.sv``
+     - Expected vectors in arrival order, request and return checks
+   * - ``tb/packet_source.sv``
+     - ``pkt_in`` source
+   * - ``tb/crypto_engine.sv``
+     - Crypto engine: takes requests, returns inner bytes after a latency
+   * - ``tb/vector_sink.sv``
+     - ``vec_out`` consumer
+   * - ``tb/ahb_manager.sv``
+     - AHB-Lite manager
+   * - ``tb/mpp_tb.sv``
+     - Clocks, resets, the design and the runs
+
+The files are compiled in the order of the table, because each package must
+precede its users.
+
+Every run starts with both resets low, programs the tables of all four
+engines through the AHB port, writes ``START`` and sets ``CTRL`` to 0xF.
+Nothing is judged before the resets have acted, so the same bench runs on
+netlists with a random initial state. The bench draws its stimulus from its
+own generator seeded by ``+seed``, never from ``$urandom``, so a run repeats
+exactly. A watchdog ends a run that passes 100 us of simulated time.
+
+Parse graph
+~~~~~~~~~~~
+
+The bench builds its tables from the formats of the specification. Every
+class uses at most six extract commands and leaves commands 6 to 11 zero, so
+the expected vectors hold for any extractor count from 6 to 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Header
+     - Length
+     - Branches on
+   * - 4, 5
+     - Ethernet, outer and inner
+     - 14
+     - ethertype: IPv4, IPv6, VLAN (0x8100, 0x88A8 outer only), no default
+       rule outer, end inner
+   * - 8
+     - VLAN
+     - 4
+     - ethertype
+   * - 12
+     - IPv4
+     - IHL times 4
+     - protocol: TCP, UDP, ESP, end
+   * - 16, 20 to 23, 24 to 27
+     - IPv6 in three steps
+     - 8, 0, 32
+     - next header in state 16, carried in the state number after it
+   * - 52
+     - IPv6 hop-by-hop options
+     - 8-bit field times 8 plus 8
+     - next header
+   * - 28
+     - TCP
+     - data offset times 4
+     - none, end
+   * - 32
+     - UDP
+     - 8
+     - port 4789 VXLAN, 7 loop, 4500 ESP, end
+   * - 36
+     - VXLAN
+     - 8
+     - I flag: save to state 5, else end
+   * - 40
+     - ESP
+     - 8
+     - save with the trailer flag to state 44
+   * - 44
+     - protocol dispatch
+     - 0
+     - next header from the trailer: TCP, UDP, IPv4, IPv6, no default rule
+   * - 48
+     - loop
+     - 0
+     - itself, so the pass ends at the loop limit
+
+The IPv6 addresses fill containers 9 to 24 over states 16, 20 to 23 and 24
+to 27. State 48 has two commands on container 31, so the later one must win.
+
+Reference model
+---------------
+
+``ref_model`` is a package written from the specification's parse function
+and table formats. ``parse`` runs one pass from a state at offset 0. Each
+transition takes the header length from the class's length rule, runs every
+enabled extract command whose bytes are all below ``len``, compares the
+lookahead field with the four rules and takes the first hit. The pass ends at
+the first of truncation, no match, end or save, and the loop limit of 16
+transitions, in that order. The offset is held at 127. On the first
+transition of a resume after a save with the trailer flag, the compare uses
+``{8'h00, tuser[8:1]}`` and is never truncated. ``merge`` replaces a saved
+container where the inner one is valid and ORs the masks. A decrypt error
+releases the saved vector with cause 5.
+
+The context lifecycle follows the ring. Arrival *n* after ``pkt_rst_n`` holds
+context *n* mod 128 with lap bit *n* / 128 mod 2, which fixes every tag. A
+return is accepted only when its context is in flight, waiting and of the
+same lap, and is otherwise counted as a drop. The ports show that a context
+waits only once its request is valid, so a return sent earlier carries the
+bench's knowledge of its timing. A return sent while the first pass surely
+still runs must be dropped. One sent near the save may go either way, and the
+model accepts it, so that the later copy is the one counted as a drop. Both
+outcomes give the same vector and the same ``DROP_COUNT``. Vectors must leave
+in arrival order, and each must be final when it leaves.
+
+During a table commit a first pass has two admissible results, from the old
+and the new graph. The scoreboard keeps both and accepts either, and only
+while the commit is in flight.
+
+Checks in every run
+-------------------
+
+* Every vector taken on ``vec_out`` equals the model's vector, status and
+  mask included, for plain, truncated, merged and failed packets.
+* ``vec_out`` and ``crypto_req`` hold while they wait, and every AHB ERROR
+  response has its first cycle with ``hreadyout`` low.
+* Every crypto request names a saved context, once, with the model's
+  payload offset.
+* From 3 cycles after ``pkt_rst_n`` falls until 2 cycles after it rises,
+  ``pkt_in_tready``, ``crypto_rsp_tready``, ``vec_out_valid`` and
+  ``crypto_req_valid`` are low. From 3 cycles into ``ahb_rst_n``,
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+* ``scan_out`` is low.
+* At the end of each phase, ``STATUS``, ``DROP_COUNT``, ``DECRYPT_COUNT``
+  and ``VECTOR_COUNT`` equal the model's.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Back-to-back packets of two beats and four transitions, one in four
+       resuming (VXLAN or ESP), returns in order after 24 cycles. Then every
+       packet resumes. Then every packet resumes while ``vec_out_ready``
+       falls for 4 cycles in 64.
+     - ``FIGURE mpps`` and ``FIGURE mpps_resume`` at least 480 at 960 MHz.
+       With the pauses, the ring never fills, the backlog does not grow, and
+       vectors leave back to back.
+     - DR-01, DR-02, DR-03, DR-08, DR-19, DR-20, throughput rule
+   * - ``resets``
+     - ``pkt_rst_n`` for 16 AHB cycles with a staging write, packets and
+       returns in flight, then a 3-cycle pulse. ``ahb_rst_n`` cut into a
+       staging write and into a table read after 1 to 13 cycles, under
+       traffic.
+     - AHB ERROR windows after the fall and in the first cycle after the
+       rise, normal accesses from 16 cycles. Registers cleared, tables kept,
+       ``pkt_in_tready`` low until ``CTRL`` is written, a stale return
+       dropped. A cut write lands whole or not at all. The first access in
+       the cycle after ``ahb_rst_n`` rises is performed. Every later access
+       gets its own answer.
+     - DR-09, DR-10, DR-21, Resets
+   * - ``crypto_errors``
+     - Returns with the wrong lap, for a context never requested, duplicated
+       while resuming, done and after release, a decrypt error, a return
+       while the request is held, then mixed traffic with reordered and
+       failed returns and stray tags.
+     - Drops and failures in ``DROP_COUNT`` and ``DECRYPT_COUNT``. A failed
+       packet leaves with its saved vector, cause 5 and ``resumed``.
+     - DR-10, Crypto return
+   * - ``runts``
+     - Runts cut inside the TCP data offset (44 and 46 bytes), the
+       ethertype (13) and the IPv4 lookahead (24), each after a full 96-byte
+       packet and zero to two others. A 60-byte TCP frame. Empty, one-byte,
+       long and option-carrying packets, then random cuts.
+     - Cause 2 and no stale bytes. The 60-byte frame has its whole TCP
+       header and cause 0.
+     - DR-12, DR-18
+   * - ``esp``
+     - ESP in transport mode with inner TCP source port 0x4A10, tunnel mode,
+       ESP behind UDP 4500, an unknown next header, then ESP under
+       back-pressure.
+     - Inner TCP containers from the trailer's next header.
+     - DR-05
+   * - ``ipv6``
+     - IPv6 with TCP, UDP, hop-by-hop options and no transport header, then
+       random IPv6 packets and runts.
+     - Addresses in containers 9 to 24, every branch.
+     - DR-07
+   * - ``table_update``
+     - Accesses to unused and read-only addresses, an engine word through
+       address bit 18, address phases while the bus holds ``hready`` low.
+       Then staging writes and commits of the IPv4 state on both first-pass
+       engines under full traffic. Idle cycles keep ``hsel`` high with a
+       write to ``CTRL`` on the address lines.
+     - Address map rules. Vectors before the commits match the old graph,
+       vectors of packets that arrive after them the new one, and every
+       vector one of the two. ``LOAD`` reads back the new and the old rows.
+     - DR-11, commit outcome, Address map
+   * - ``backpressure``
+     - ``CTRL`` with no first-pass engine, with no resume engine, and with
+       one engine of each pass. ``vec_out_ready`` low until all 128 contexts
+       are in use, with and without waiting contexts. Random stalls on every
+       port with slow, reordered returns. Returns after 700 cycles.
+     - ``pkt_in_tready`` and ``crypto_rsp_tready`` low while their engines
+       are off. Exactly 128 packets taken, ``pkt_in_tready`` low,
+       ``STATUS`` 128.
+     - DR-19, ``tready`` rules
+   * - ``latency``
+     - Single resumes of 2, 3 and 4 transitions with nothing else in flight.
+     - ``vec_out_valid`` against the count by register.
+     - DR-04
+   * - ``models``
+     - The three counterexamples of the context protocol models.
+     - As each one states.
+     - DR-10, models
+   * - ``random``
+     - Mixed traffic with stalls on every port, reordered and failed
+       returns, stray returns and table reads under traffic.
+     - Everything above.
+     - coverage
+
+Throughput
+----------
+
+The rate is taken at ``vec_out``, from the cycle of each vector's handshake.
+Each throughput phase sends 3,400 packets of two beats, so ``pkt_in`` cannot
+take more than one every two cycles, and measures vectors 200 to 3,200 of the
+phase. The figure is the number of vectors over the cycles between the first
+and the last of them, times 1000 and divided by ``+period_ns``. The spacing of
+vectors jitters by a cycle, so each end of the window may lose one cycle, and
+the run fails when the window needs more than twice its vector count plus
+two cycles. Over 3,000 vectors that jitter stays below the printed digit.
+
+The phase with ``vec_out_ready`` falling samples the contexts in use at every
+pause. It fails when the ring fills or when the sample late in the phase
+exceeds an early one by more than four.
+
+Resume latency
+--------------
+
+The specification bounds the latency from the resume engine's last
+transition, which the ports do not show. The ``latency`` run therefore sends
+one resumed packet at a time and measures from the cycle in which the last
+beat of the crypto return is taken to the cycle in which ``vec_out_valid``
+rises. It prints ``FIGURE resume_latency`` for a resume of four transitions,
+and one figure for each transition count.
+
+The bound at the ports adds the count by register up to the first
+transition. The top pipeline puts the first beat on the resume engine's pins
+three cycles after the last beat of a two-beat return is taken, and four
+after a one-beat return. The engine then registers the pin, loads its header
+buffer and runs Stage A, so its first transition is six cycles after the last
+beat (seven for one beat). Each further transition adds two, and the
+specification allows five more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resume
+     - Return beats
+     - Bound (cycles)
+   * - 2 transitions (ESP transport)
+     - 1
+     - 7 + 2 + 5 = 14
+   * - 3 transitions (VXLAN, untagged inner frame)
+     - 2
+     - 6 + 4 + 5 = 15
+   * - 4 transitions (VXLAN, tagged inner frame)
+     - 2
+     - 6 + 6 + 5 = 17
+
+Runs
+----
+
+The design description lists the bench files in the order of the table
+above and these entries, each with ``+period_ns`` added last:
+
+.. code-block:: text
+
+   +test=workload +seed=1        +test=table_update +seed=7
+   +test=resets +seed=2          +test=backpressure +seed=8
+   +test=crypto_errors +seed=3   +test=latency +seed=9
+   +test=runts +seed=4           +test=models +seed=10
+   +test=esp +seed=5             +test=random +seed=11
+   +test=ipv6 +seed=6            +test=random +seed=12
+
+Together they take about 10 s of Verilator time on RTL.
