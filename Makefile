@@ -33,3 +33,5 @@ xcheck:
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+-include flow/scan.mk
