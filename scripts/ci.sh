@@ -46,6 +46,8 @@ step_fails() {
     fi
 }
 
+rm -f build/ci/partition.result
+
 # FUNCTION
 step bench signoff run signoff/mpp_top.toml --only lock,design,bench --out build/signoff/ci_bench
 
@@ -54,12 +56,33 @@ step xcheck scripts/xcheck.sh
 step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests/cases/xcheck_unreset.sv
 
 # IMPLEMENTATION
-step place_parse_engine make place-parse_engine-ci THREADS=8
-step early_parse_engine make early-parse_engine
-step synth_mpp_top make synth-mpp_top THREADS=8
+# The partition and the top run side by side, seven threads each.
+(
+    passed=0
+    failed=0
+    failures=""
+    step place_parse_engine make place-parse_engine-ci THREADS=7
+    step early_parse_engine make early-parse_engine
+    step floorplan_parse_engine make check-floorplan-parse_engine
+    step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+    echo "$passed $failed$failures" > build/ci/partition.result
+) > build/ci/partition.out 2>&1 &
+partition_job=$!
+
+step synth_mpp_top make synth-mpp_top-ci THREADS=7
 step early_mpp_top make early-mpp_top
-step floorplan_parse_engine make check-floorplan-parse_engine
-step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+
+wait $partition_job
+cat build/ci/partition.out
+if [ -f build/ci/partition.result ]; then
+    read -r partition_passed partition_failed partition_failures < build/ci/partition.result
+    passed=$((passed + partition_passed))
+    failed=$((failed + partition_failed))
+    failures="$failures ${partition_failures:-}"
+else
+    failed=$((failed + 1))
+    failures="$failures partition_flow"
+fi
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

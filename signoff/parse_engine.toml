@@ -40,6 +40,8 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,244 @@
+Floorplan
+=========
+
+The block is built as four copies of the hardened ``parse_engine`` partition in a 2 x 2 grid,
+under a band along the north edge that holds the top's logic and its context store.
+These notes derive the sizes that the floorplan scripts use, from the first synthesis of each level.
+Area figures are measured. Timing figures that rest on the SRAM and register file models are
+estimates, because those models have a typical view only.
+
+Partition
+---------
+
+Area
+~~~~
+
+The synthesis of ``parse_engine`` with six extractors, at the slow corner, gave these cells.
+Six is the setting nearest the planned 27,000 cells, since eight gave 31,782.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_window``
+     - 12,594
+     - 2,619
+     - 1,938.0
+   * - ``u_extract``
+     - 11,571
+     - 1,160
+     - 1,379.2
+   * - ``u_cfg``
+     - 2,308
+     - 531
+     - 299.8
+   * - ``u_io``
+     - 1,611
+     - 743
+     - 267.4
+   * - ``u_loop``
+     - 1,434
+     - 271
+     - 196.2
+   * - top of the partition
+     - 8
+     - 1
+     - 0.7
+   * - total
+     - 29,526
+     - 5,325
+     - 4,081.3
+
+The scan flop (``SDFHx1``, 0.3645 um2) is 0.0729 um2 larger than the flop it replaces, so scan
+brings the cells to 4,470 um2. We allow 10% more for the clock tree, hold buffers and repair,
+which gives 4,916 um2 on the routed partition. The three SRAMs take 3,663 um2.
+
+The measured sizes replace the estimates of the plan. The partition has 5,325 flops against the
+planned 4,400, mostly in the three header buffers of ``u_window``.
+
+Outline
+~~~~~~~
+
+The height is set by ``fakeram_256x128`` standing as a full-height wall. Its 84.0 um and one 2 um
+halo come to 86.0 um, which rounds up to 319 rows of 0.27 um, or 86.13 um.
+
+The width gives 46% utilization on the routed partition, counting cells and macros over the core.
+It was fixed at the first synthesis with six extractors, whose cells took 4,044 um2 (4,432 um2 with
+scan, 4,875 um2 routed):
+
+* core area = (4,875 + 3,663) / 0.46 = 18,561 um2
+* core width = 18,561 / 86.13 = 215.50 um, rounded up to 3,991 sites of 0.054 um, or 215.51 um
+
+The die adds 1.08 um on every side, so the partition is 217.67 x 88.29 um. Later fixes to the RTL
+moved the cell area by less than 1%, and the outline stays. At the scan netlist above the
+utilization is 43.8%, and after placement and its repair it is 44%. The floorplan check holds the placed partition to 43 to 47%, since the tree
+and hold repair come later.
+
+Macros
+~~~~~~
+
+Every pin of these SRAMs is on one edge, on M4, so each macro is turned to face rows of logic.
+
+* ``fakeram_256x128`` (match table) is the wall at the west edge, mirrored (MY) to face east.
+* ``fakeram_256x64`` (next table) stands on the south edge 18 um east of the wall, upright (R0),
+  facing west. The two tables face each other across the loop channel, where the transition loop
+  is placed. The channel keeps 14 um of rows between the 2 um halos, so its rows get taps.
+* ``fakeram7_64x256`` (extract table) stands back to back with the next table, 2 um away, mirrored
+  to face east into the extractors.
+
+Every macro has a 2 um halo in which rows are cut. The two short macros leave 37 um of rows above
+them.
+
+Pins
+~~~~
+
+All 718 partition pins are on the north edge, on M5, so they face the top's band or the row
+channel. Pins are placed again after the first global placement, next to their cells.
+
+Top
+---
+
+The first synthesis of ``mpp_top``, with the partitions as black boxes, gave these cells.
+The area includes the nine register files (2,477 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``u_store``
+     - 12,277
+     - 3,531
+     - 4,307.1
+   * - ``u_crypto``
+     - 7,860
+     - 2,947
+     - 1,209.7
+   * - ``u_ingress``
+     - 7,471
+     - 2,843
+     - 1,154.3
+   * - ``u_egress``
+     - 5,933
+     - 1,664
+     - 840.1
+   * - ``u_merge``
+     - 4,695
+     - 1,465
+     - 715.4
+   * - ``u_ring``
+     - 3,889
+     - 415
+     - 444.3
+   * - ``u_cfg``
+     - 1,948
+     - 314
+     - 236.1
+   * - ``u_masks``
+     - 1,807
+     - 335
+     - 252.9
+   * - reset synchronizers and top
+     - 21
+     - 4
+     - 2.0
+   * - total
+     - 45,901
+     - 13,518
+     - 9,162.0
+
+Die
+~~~
+
+The width is two partitions, one 12 um column channel and a 1.08 um margin on each side:
+
+* die width = 2 x 217.67 + 12 + 2 x 1.08 = 449.51 um
+* die height = 449.51 / 1.30 = 345.78 um, rounded up to 1,273 rows of the core, or 345.87 um
+
+The height is shared out from the south:
+
+* a 10 um strip for the AHB subordinate, clock and reset entry and the scan ports
+* two partitions of 88.29 um with a 12 um row channel between them
+* the band, which takes the rest: 145.1 um
+
+The band is taller than the 90 um of the first estimate, because the partition is wider than
+estimated and the outline must stay 1.3:1. We keep the extra height in the band rather than pad the
+partitions, because the band's east-west wiring is the top's tightest budget.
+
+Context store
+~~~~~~~~~~~~~
+
+The nine ``fakeregfile_128x64`` macros stand in one row at mid-band, centred on the die, upright
+with their pins west toward the write queue. They are 6 um apart, which leaves 2 um of pin escape
+between the 2 um halos, and the gaps carry placement blockages so that no sliver of rows is left
+without taps. The row is 123.2 um long.
+
+Partitions
+~~~~~~~~~~
+
+``u_pe0`` and ``u_pe1`` (first pass) stand in the west column and ``u_pe2`` and ``u_pe3``
+(resume) in the east column, top row above bottom row, all upright so that their pins face north.
+The top row faces the band, and the bottom row faces the row channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layers
+   * - ``pkt_in_*``
+     - west, over the band
+     - M4, M6
+   * - ``vec_out_*``
+     - east, over the band
+     - M4, M6
+   * - ``crypto_*``
+     - north, east half, above ``crypto_if``
+     - M5
+   * - clocks and resets
+     - south, within 40 um of the column channel
+     - M5
+   * - ``ahb_*``, ``scan_*``, ``test_mode``
+     - south
+     - M5
+
+M7 carries no pins, because a third of its tracks belong to the chip.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The chip's packet-buffer buses take a third of the M7 tracks. We block 32 of every 96 M7 tracks
+(2.048 um in every 6.144 um) as routing blockages, in stripes from the west edge of the core across
+the whole die. The top's M7 straps run in the free tracks between stripes, one pair in every second
+gap. The check holds the blockages to a third of the die width within one point, and each third of
+the die to a third within two points.
+
+Power grid
+----------
+
+The partition has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um, both at a
+5.4 um pitch, and its M6 straps are its supply pins. The SRAMs' supply bars on M4 are reached by
+the M5 straps that cross them.
+
+The top has the same rails and straps in the band and the south strip, and M7 straps of 0.544 um
+at a 12.288 um pitch over the whole die, joined to the partitions' M6 pins. The vias between M6
+and M7 use a cut pitch of 0.34 by 0.08 um, because the default arrays break the deck's V6 spacing.
+
+Scan
+----
+
+Every flop is swapped for ``SDFH`` after synthesis. The partition has four chains, stitched by
+location after the first global placement, each on its own ``scan_in`` and ``scan_out`` pin. A
+chain runs south through the west half of its stripe and back north through the east half, so both
+of its ends are near the pins. The top's ``scan_in[15:0]`` and ``scan_out[15:0]`` go to the
+partitions' chains, four each. Chains 16 to 18 hold the top's ``pkt_clk`` registers and chain 19
+its ``ahb_clk`` registers, so no chain crosses between the clocks. No chain ends on the first
+stage of a synchronizer.

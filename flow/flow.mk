@@ -1,0 +1,121 @@
+FLOW_THREADS ?= $(or $(THREADS),8)
+FLOW_LEVELS := parse_engine mpp_top
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/flow/$(1) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+orfs_results = build/flow/$(1)/results/asap7/$(1)/base
+
+# Each stage is one OpenROAD session that reads the previous database.
+openroad_stage = mkdir -p build/$(1)/logs && \
+	LEVEL=$(1) OUT=build/$(1) THREADS=$(FLOW_THREADS) $(3) \
+	openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/$(2).tcl \
+	> build/$(1)/logs/$(or $(4),$(2)).log 2>&1 || { tail -30 build/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
+
+# The flow repairs against the B0 clock and leaves the test pins free.
+FLOW_ENV := PKT_PERIOD_PS=1000 SDC_TEST_FREE=1
+
+# Stage outputs are kept, so any stage can be run again from the one before.
+.PRECIOUS: build/%/synth.v build/%/synth.odb build/%/scan.odb build/%/floorplan.odb build/%/pdn.odb build/%/gplace.odb build/%/gplace_ci.odb build/%/placed.odb
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix gplace-,$(FLOW_LEVELS))
+
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%: build/%/synth.odb
+$(addprefix gplace-,$(FLOW_LEVELS)): gplace-%: build/%/gplace.odb
+$(addprefix place-,$(FLOW_LEVELS)): place-%: build/%/placed.odb build/%/reports/placed_timing_1041.rpt build/%/reports/placed_timing_1000.rpt
+
+# SYNTHESIS
+# OpenSTA reads no parameters on an instance, and the hardened partition keeps its own, so they are dropped.
+# An unchanged netlist keeps its date, so an RTL edit that synthesizes the same reruns no later stage.
+build/%/synth.v: designs/%.json flow/%/config.mk constraints/%/func.sdc
+	mkdir -p build/$*/logs
+	$(call orfs_make,$*) $(CURDIR)/$(call orfs_results,$*)/1_2_yosys.v > build/$*/logs/yosys.log 2>&1 || { tail -30 build/$*/logs/yosys.log; exit 1; }
+	perl -0pe 's/\bparse_engine\s*#\(\s*(\.\w+\([^()]*\)\s*,?\s*)*\)/parse_engine/g' $(call orfs_results,$*)/1_2_yosys.v > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+build/parse_engine/synth.v: $(wildcard rtl/common/*.sv rtl/pe/*.sv)
+build/mpp_top/synth.v: $(wildcard rtl/*/*.sv)
+
+build/%/synth.odb: build/%/synth.v flow/scripts/synth.tcl flow/scripts/load.tcl
+	$(call openroad_stage,$*,synth,NETLIST=$< $(FLOW_ENV))
+
+# The top links on views of the placed partition.
+build/mpp_top/synth.odb: build/parse_engine/parse_engine.lef build/parse_engine/parse_engine_slow.lib
+
+# SCAN FLOPS
+build/%/scan.odb: build/%/synth.odb flow/scripts/scan_swap.tcl
+	$(call openroad_stage,$*,scan_swap,$(FLOW_ENV))
+
+# FLOORPLAN
+build/%/floorplan.odb: build/%/scan.odb flow/scripts/floorplan.tcl flow/%/floorplan.tcl flow/%/macros.tcl flow/%/pins.tcl
+	$(call openroad_stage,$*,floorplan,$(FLOW_ENV))
+
+
+# POWER GRID
+build/%/pdn.odb: build/%/floorplan.odb flow/scripts/pdn.tcl flow/%/pdn.tcl
+	$(call openroad_stage,$*,pdn,$(FLOW_ENV))
+
+# PLACEMENT
+build/%/gplace.odb: build/%/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	$(call openroad_stage,$*,global_place,$(FLOW_ENV))
+
+build/%/gplace_ci.odb: build/%/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	$(call openroad_stage,$*,global_place,$(FLOW_ENV) GPLACE_CI=1,global_place_ci)
+
+build/%/placed.odb: build/%/gplace.odb flow/scripts/place.tcl
+	$(call openroad_stage,$*,place,$(FLOW_ENV))
+
+# PLACED TIMING
+build/%/reports/placed_timing_1041.rpt: build/%/placed.odb flow/scripts/report_timing.tcl
+	$(call openroad_stage,$*,report_timing,PKT_PERIOD_PS=1041.6 REPORT=$@)
+
+build/%/reports/placed_timing_1000.rpt: build/%/placed.odb flow/scripts/report_timing.tcl
+	$(call openroad_stage,$*,report_timing,PKT_PERIOD_PS=1000 REPORT=$@)
+
+# PARTITION ABSTRACT
+# The top is placed on views of the placed partition until the routed one exists.
+build/parse_engine/parse_engine.lef build/parse_engine/parse_engine_slow.lib: build/parse_engine/placed.odb flow/scripts/abstract.tcl
+	$(call openroad_stage,parse_engine,abstract,SDC_NO_DRIVER=1)
+
+# STAGE CHECKS
+# Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies
+build/%/reports/gplace_checks.rpt: build/%/gplace.odb flow/scripts/check_gplace.tcl
+	mkdir -p build/$*/reports
+	LEVEL=$* OUT=build/$* STAGE=gplace $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/check_gplace.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+build/%/reports/gplace_ci_checks.rpt: build/%/gplace_ci.odb flow/scripts/check_gplace.tcl
+	mkdir -p build/$*/reports
+	LEVEL=$* OUT=build/$* STAGE=gplace_ci $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/check_gplace.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# LAYOUT PICTURES
+build/%/reports/placed.png: build/%/placed.odb flow/scripts/save_image.tcl
+	LEVEL=$* OUT=build/$* STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_image.tcl > build/$*/logs/save_image.log 2>&1 || { tail -30 build/$*/logs/save_image.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# CI stops at a global placement of the partition without the timing-driven passes, and takes the top from synthesis alone.
+.PHONY: place-parse_engine-ci synth-mpp_top-ci early-parse_engine early-mpp_top check-floorplan-parse_engine check-floorplan-bad
+place-parse_engine-ci: build/parse_engine/reports/gplace_ci_checks.rpt
+	cat $<
+
+synth-mpp_top-ci: build/mpp_top/synth.v
+
+early-parse_engine: build/parse_engine/gplace_ci.odb
+	$(SIGNOFF) run signoff/parse_engine.toml --early $< --out build/signoff/early_parse_engine
+
+early-mpp_top: build/mpp_top/synth.v
+	$(SIGNOFF) run signoff/mpp_top.toml --early $< --out build/signoff/early_mpp_top
+
+check-floorplan-parse_engine: build/parse_engine/gplace_ci.odb
+	LEVEL=parse_engine OUT=build/parse_engine STAGE=gplace_ci openroad -exit -no_init scripts/check_floorplan.tcl
+
+# A broken floorplan must fail the check.
+check-floorplan-bad: build/parse_engine/gplace_ci.odb
+	! LEVEL=parse_engine OUT=build/parse_engine STAGE=gplace_ci CHECK_CASE=tests/cases/floorplan_bad.tcl openroad -exit -no_init scripts/check_floorplan.tcl

@@ -1,0 +1,22 @@
+# CORE GRID
+# M7 straps run over everything in the free tracks between the reserved stripes, and are the top's supply pins.
+# V6 arrays need the wider cut pitch, or the deck's via spacing fails.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch [expr {2 * 96 * 0.064}] -offset [expr {32 * 0.064 + 0.8}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# PARTITION GRID
+# The partitions' supply pins are their M6 straps, joined from the M7 straps above.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells parse_engine -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# REGISTER FILE GRID
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid regfile -layers {M4 M5}

@@ -1,0 +1,34 @@
+source flow/scripts/load.tcl
+read_stage pdn
+read_constraints
+set_layers
+set_flow_dont_use
+
+# INITIAL PLACEMENT
+# The pins wait for the cells, so the first pass ignores them.
+set density 0.60
+global_placement -skip_io -density $density
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, so each load gets its own beside it.
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+global_connect
+
+# SCAN CHAINS
+source flow/scripts/scan_stitch.tcl
+
+# PINS
+source flow/$level/pins.tcl
+
+# TIMING-DRIVEN PLACEMENT
+# CI (GPLACE_CI) leaves out the timing-driven passes, whose repair takes most of the stage, and keeps its own database.
+if {[info exists ::env(GPLACE_CI)]} {
+    global_placement -routability_driven -density $density
+    global_connect
+    write_db $out/gplace_ci.odb
+} else {
+    global_placement -timing_driven -routability_driven -density $density
+    global_connect
+    write_db $out/gplace.odb
+}

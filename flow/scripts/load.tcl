@@ -1,0 +1,57 @@
+# SESSION
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# MACRO VIEWS
+switch $level {
+    parse_engine {
+        set top_layer M6
+        set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef]
+        set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+    }
+    mpp_top {
+        set top_layer M7
+        set macro_lefs [list $platform/lef/fakeregfile_128x64.lef build/parse_engine/parse_engine.lef]
+        set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib build/parse_engine/parse_engine_slow.lib]
+    }
+}
+
+# CELL LIBRARIES
+source $platform/liberty_suppressions.tcl
+# Slow corner only, in the three flavours that synthesis used.
+foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+
+# DESIGN
+proc read_stage {name} {
+    global out
+    read_db $out/$name.odb
+}
+
+proc read_constraints {} {
+    global level platform
+    read_sdc constraints/$level/func.sdc
+    source $platform/setRC.tcl
+}
+
+# Needs the routing tracks, so not before the floorplan.
+proc set_layers {} {
+    global top_layer
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
+
+# Repair and placement never pick these.
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}

@@ -1,0 +1,6 @@
+run,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,commit or note
+pe_place_1,parse_engine,placed,0.0296,0.0,-0.0096,0,not routed,4510,1c3cae8 with uncommitted RTL; EXTRACTORS 6; WNS at 1.000 ns (0.0712 at 1.0416 ns); ideal clocks
+early_1,mpp_top,synth,,,,,,,early run failed on netlist parameters and two SDC items; fixed
+early_1,parse_engine,gplace_ci,,,,,,,early run failed on shift budgets and the configuration's shift driver and load
+ci_1,parse_engine,gplace_ci,,,,,,,stage check failed on macros off the site grid and tie cells without supplies; fixed
+ci_2,parse_engine,gplace_ci,,,,,,,all CI targets ran in 909 s; early-parse_engine fails until the configuration has the shift driver and load

@@ -1,0 +1,359 @@
+source flow/scripts/load.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_stage $stage
+if {[info exists ::env(CHECK_CASE)]} {
+    source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok message} {
+    global failures
+    if {$ok} {
+        puts "ok    $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# TARGETS
+# Utilization is judged at placement, before the tree and hold buffers bring it to 46%.
+set macro_halo 2.0
+switch $level {
+    parse_engine {
+        set expected_layer M6
+        set utilization_range {43.0 47.0}
+        set chains {0 1 2 3}
+    }
+    mpp_top {
+        set expected_layer M7
+        set utilization_range {0.0 100.0}
+        set chains {16 17 18 19}
+    }
+}
+
+# ROUTING LAYERS
+result [expr {$top_layer eq $expected_layer}] "flow routes up to $top_layer (target $expected_layer)"
+set tech [[ord::get_db] getTech]
+set layer_limit [[$tech findLayer $expected_layer] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $layer_limit} {
+                incr high_pins
+            }
+        }
+    }
+}
+result [expr {$high_pins == 0}] "$high_pins pin shapes above $expected_layer"
+set supply_top 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                set supply_top [expr {max($supply_top, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+}
+result [expr {$supply_top == $layer_limit}] "supply grid tops out at routing level $supply_top (target $layer_limit)"
+
+# UTILIZATION
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+lassign $utilization_range low high
+result [expr {$utilization >= $low && $utilization <= $high}] [format "utilization %.1f%% (cells and macros over core, %.0f to %.0f%%)" $utilization $low $high]
+
+# MACROS
+# Each macro is placed and fixed, inside the core, and no row reaches into its halo.
+# Global placement leaves cells off the rows, so cells are held clear of the halos only once legalized.
+set legalized [expr {$stage ni {gplace gplace_ci}}]
+set halo [expr {round($macro_halo * $dbu)}]
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
+}
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    result [expr {$inside && [$macro isFixed]}] "$name is fixed inside the core"
+    set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+
+    set rows 0
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] {*}$keep_out]} {
+            incr rows
+        }
+    }
+    result [expr {$rows == 0}] "$name has no row within its $macro_halo um halo ($rows rows)"
+
+    set crowded {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $macro || ![$inst isPlaced]} continue
+        if {[[$inst getMaster] isBlock]} {
+            set clash [overlaps [$inst getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$legalized} {
+            set clash [overlaps [$inst getBBox] {*}$keep_out]
+        } else {
+            continue
+        }
+        if {$clash} {
+            lappend crowded [$inst getName]
+        }
+    }
+    set rule [expr {$legalized ? "has no cell in its halo and no macro over it" : "has no macro over it"}]
+    result [expr {[llength $crowded] == 0}] "$name $rule ([llength $crowded] intruders[expr {[llength $crowded] ? ": [lrange $crowded 0 4]" : ""}])"
+}
+
+# MACRO ORIENTATION
+# The signal pins of every macro face rows of logic: the strip just past the halo on the pin edge is core and no macro.
+foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "parse_engine"} {
+        result [expr {[$macro getOrient] eq "R0"}] "[$macro getName] is R0, pins north"
+        continue
+    }
+    set box [$macro getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    set facing [expr {$west > $east ? "west" : "east"}]
+    set probe [expr {round(($macro_halo + 2.0) * $dbu)}]
+    if {$facing eq "west"} {
+        set strip [list [expr {[$box xMin] - $probe}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $probe}] [$box yMax]]
+    }
+    lassign $strip x1 y1 x2 y2
+    set open [expr {$x1 >= [$core xMin] && $x2 <= [$core xMax]}]
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x1 && [$obox xMin] < $x2 && [$obox yMax] > $y1 && [$obox yMin] < $y2} {
+            set open 0
+        }
+    }
+    result $open "[$macro getName] ([$macro getOrient]) faces its pins $facing into logic"
+}
+
+# The match table is a wall over the full core height, less one halo.
+if {$level eq "parse_engine"} {
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] ne "fakeram_256x128"} continue
+        set spare [expr {[um [$core dy]] - [um [[$macro getBBox] getDY]]}]
+        result [expr {$spare >= 0 && $spare < $macro_halo + 0.54}] [format "match table spans the core height (%.2f um left)" $spare]
+    }
+}
+
+# PIN SIDES
+proc edge_of {bterm} {
+    global block
+    set die [$block getDieArea]
+    set box [$bterm getBBox]
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+
+switch $level {
+    parse_engine {
+        set sides {{*} north}
+    }
+    mpp_top {
+        set sides {{pkt_in_*} west {vec_out_*} east {crypto_*} north {ahb_*} south {*_clk} south {*_rst_n} south {scan_*} south {test_mode} south}
+    }
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            incr counted
+            if {[edge_of $bterm] ne $side} {
+                lappend misplaced "$name ([edge_of $bterm], not $side)"
+            }
+            break
+        }
+    }
+}
+result [expr {[llength $misplaced] == 0 && $counted > 0}] "$counted pins on their interface's edge ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}])"
+
+# SCAN CHAINS
+# Each chain runs from its scan_in through SI and QN pins to its scan_out, and every scan flop is on exactly one.
+# Repair may have put buffers and inverters on any of these nets, so the trace looks through them.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Loads of a net behind any repeaters, as ITerms, and the ports that it reaches
+proc far_loads {net} {
+    set loads {}
+    set ports {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {$current eq "NULL"} continue
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports $bterm
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend pending [repeater_output $inst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $ports]
+}
+
+set scan_flops 0
+set enabled 0
+lassign [far_loads [[$block findBTerm scan_en] getNet]] enable_loads
+foreach iterm $enable_loads {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enabled
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+result [expr {$enabled == $scan_flops}] "$scan_flops scan flops, $enabled with SE on scan_en"
+
+set chained 0
+set seen [dict create]
+foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        result 0 "chain $chain has no scan_in or scan_out port"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    set broken ""
+    while {1} {
+        lassign [far_loads $net] loads ports
+        if {$scan_out in $ports} break
+        set next {}
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            set broken "[$net getName] reaches [llength $next] SI pins and not scan_out\[$chain\]"
+            break
+        }
+        set last [lindex $next 0]
+        if {[dict exists $seen $last]} {
+            set broken "[$last getName] is on two chains or a loop"
+            break
+        }
+        dict set seen $last 1
+        incr length
+        set net [[$last findITerm QN] getNet]
+    }
+    set end_ok [expr {$last ne "" && ![regexp {stage1} [$last getName]]}]
+    result [expr {$broken eq "" && $end_ok}] "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\][expr {$broken ne "" ? " ($broken)" : ""}][expr {$end_ok ? "" : " (ends on a synchronizer first stage)"}]"
+    incr chained $length
+}
+result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the [llength $chains] chains"
+
+# The top hands scan_in and scan_out bits 15:0 to the partitions, four chains each.
+if {$level eq "mpp_top"} {
+    for {set partition 0} {$partition < 4} {incr partition} {
+        for {set local 0} {$local < 4} {incr local} {
+            set chain [expr {4 * $partition + $local}]
+            set inst [$block findInst u_pe$partition]
+            set ok [expr {$inst ne "NULL"}]
+            if {$ok} {
+                set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+                set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+                set ok [expr {[[$inst findITerm "scan_in\[$local\]"] getNet] eq $in_net && $in_net ne "NULL" && [[$inst findITerm "scan_out\[$local\]"] getNet] eq $out_net && $out_net ne "NULL"}]
+            }
+            result $ok "chain $chain runs through u_pe$partition scan_in\[$local\] and scan_out\[$local\]"
+        }
+    }
+}
+
+# M7 RESERVATION
+# A third of the M7 tracks go to the chip's buses, spread evenly: each third of the die width holds a third of the blockage.
+if {$level eq "mpp_top"} {
+    set die [$block getDieArea]
+    set thirds {0 0 0}
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M7"} continue
+        set blocked [expr {$blocked + [$box getDX]}]
+        for {set part 0} {$part < 3} {incr part} {
+            set left [expr {[$die xMin] + $part * [$die dx] / 3.0}]
+            set right [expr {$left + [$die dx] / 3.0}]
+            set overlap [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+            if {$overlap > 0} {
+                lset thirds $part [expr {[lindex $thirds $part] + $overlap}]
+            }
+        }
+    }
+    set share [expr {double($blocked) / [$die dx]}]
+    result [expr {abs($share - 1.0 / 3.0) < 0.01}] [format "M7 blockages cover %.1f%% of the die width" [expr {100 * $share}]]
+    foreach part {0 1 2} {
+        set local_share [expr {3.0 * [lindex $thirds $part] / [$die dx]}]
+        result [expr {abs($local_share - 1.0 / 3.0) < 0.02}] [format "M7 blockages cover %.1f%% of third %d" [expr {100 * $local_share}] $part]
+    }
+}
+
+puts "check_floorplan $level ($stage): $failures failed"
+if {$failures} {
+    exit 1
+}
