@@ -27,8 +27,10 @@ module ahb_manager (
   bit  hold_ready = 1'b0;      // another subordinate's wait state on the bus
   bit  busy_idle = 1'b0;
   int  longest_wait = 0;
+  int  wait_states = 0;        // of the last transfer
   bit  previous_error_first = 1'b0;
   int  cycles_in_reset = 0;
+  int  cycles_after_reset = 0;
   bit  checking = 1'b0;
 
   initial begin
@@ -50,18 +52,23 @@ module ahb_manager (
   always @(posedge clk) begin
     if (!rst_n) cycles_in_reset <= cycles_in_reset + 1;
     else cycles_in_reset <= 0;
+    if (!rst_n) cycles_after_reset <= 0;
+    else if (cycles_after_reset < 2) cycles_after_reset <= cycles_after_reset + 1;
     if (checking && !rst_n && cycles_in_reset >= 3 && (!hreadyout || hresp))
       fail($sformatf("AHB: hreadyout %0b hresp %0b during ahb_rst_n", hreadyout, hresp));
     previous_error_first <= hresp && !hreadyout;
   end
 
   // TRANSFER
-  // Call right after a rising edge: the address phase is taken at the next
-  // edge with hready high.
+  // Outputs change on the falling edge, so a call right after a rising edge
+  // has its address phase at the next edge with hready high. Under Verilator,
+  // a value that a task gives with <= at a rising edge is taken by some flops
+  // at that same edge, which mixes the fields of two cycles.
   task automatic access(input bit write, input bit [19:0] address, input bit [31:0] data,
                         output bit [31:0] read_data, output int response);
     int waited = 0;
     read_data = '0;
+    @(negedge clk);
     hsel <= 1'b1;
     htrans <= 2'b10;
     haddr <= address;
@@ -74,6 +81,7 @@ module ahb_manager (
     forever begin
       @(posedge clk);
       if (!rst_n) begin
+        @(negedge clk);
         hsel <= 1'b0;
         htrans <= 2'b00;
         response = ABORTED;
@@ -81,8 +89,15 @@ module ahb_manager (
       end
       if (hreadyout) break;
     end
+
+    // The subordinate leaves its reset at the second edge after rst_n rises,
+    // and a manager on the same reset starts nothing before that edge
+    if (cycles_after_reset < 2)
+      fail($sformatf("AHB: address phase of %05h before the subordinate leaves reset", address));
+
     // With busy_idle set, idle cycles keep hsel high and point a write at
     // CTRL, as a fabric may while the data phase is still open
+    @(negedge clk);
     hsel <= busy_idle;
     htrans <= 2'b00;
     if (busy_idle) begin
@@ -107,6 +122,7 @@ module ahb_manager (
       end
     end
     if (waited > longest_wait) longest_wait = waited;
+    wait_states = waited - 1;
     read_data = hrdata;
     response = hresp ? ERROR : OKAY;
     if (hresp && !previous_error_first)
@@ -115,13 +131,13 @@ module ahb_manager (
 
   // Address phase while the bus holds hready low, which must be ignored
   task automatic ghost(input bit [19:0] address, input bit [31:0] data);
-    @(posedge clk);
+    @(negedge clk);
     hold_ready <= 1'b1;
     hsel <= 1'b1;
     htrans <= 2'b10;
     haddr <= address;
     hwrite <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     hold_ready <= 1'b0;
     htrans <= 2'b00;
     haddr <= '0;

@@ -607,21 +607,43 @@ module mpp_tb;
         ahb_rst_n = 1'b0;
       end
     join
+    release_ahb_reset();
+  endtask
+
+  // Returns at the second edge after the rise, where the subordinate leaves
+  // reset, so that the next access is in the first cycle after the reset
+  task automatic release_ahb_reset();
     ahb_cycles(5);
     #0.1;
     ahb_rst_n = 1'b1;
+    ahb_cycles(2);
+  endtask
+
+  task automatic first_access(bit [19:0] address, bit [31:0] value, string what);
+    bit [31:0] data;
+    int        response;
+    u_ahb.access(1'b1, address, value, data, response);
+    expect_response(response, OKAY, what);
+    if (u_ahb.wait_states == 0) fail($sformatf("AHB %s: answered without wait states", what));
   endtask
 
   task automatic ahb_reset_cases();
     bit [31:0] data;
-    bit [31:0] response_data;
-    int        response;
     int        delays [9] = '{1, 2, 3, 4, 5, 6, 8, 10, 13};
     bit [7:0]  states [$];
 
     used_states(states);
     traffic(1500);
     u_source.gap_percent = 30;
+
+    // A pulse with no access in flight
+    @(posedge ahb_clk);
+    #0.1;
+    ahb_rst_n = 1'b0;
+    release_ahb_reset();
+    first_access(engine_word(3, WORD_MATCH + 3), 32'h5000_0000, "write in the first cycle after an idle ahb_rst_n");
+    u_ahb.expect_read(engine_word(3, WORD_MATCH + 3), 32'h5000_0000, "write after an idle ahb_rst_n");
+
     foreach (delays[i]) begin
       bit [31:0] first = 32'h1000_0000 + 32'(i);
       bit [31:0] second = 32'h2000_0000 + 32'(i);
@@ -633,8 +655,7 @@ module mpp_tb;
       u_ahb.write(engine_word(3, WORD_MATCH + 2), first);
       u_ahb.write(engine_word(3, WORD_MATCH + 1), second);
       cut_access(1'b1, engine_word(3, WORD_MATCH + 2), third, delays[i]);
-      u_ahb.access(1'b1, engine_word(3, WORD_MATCH + 3), fourth, response_data, response);
-      expect_response(response, OKAY, "write in the first cycle after ahb_rst_n");
+      first_access(engine_word(3, WORD_MATCH + 3), fourth, "write in the first cycle after ahb_rst_n");
       u_ahb.expect_read(engine_word(3, WORD_MATCH + 1), second, "staging beside a write cut by ahb_rst_n");
       u_ahb.expect_read(engine_word(3, WORD_MATCH + 3), fourth, "write after ahb_rst_n");
       u_ahb.read(engine_word(3, WORD_MATCH + 2), data);
@@ -644,8 +665,7 @@ module mpp_tb;
       // A table read cut by the reset, then a write that must be performed
       u_ahb.write(engine_word(0, WORD_LOAD), {24'd0, state});
       cut_access(1'b0, engine_word(0, WORD_MATCH + (i % 4)), '0, delays[i]);
-      u_ahb.access(1'b1, engine_word(3, WORD_NEXT), fourth ^ 32'hFFFF, response_data, response);
-      expect_response(response, OKAY, "write after a read cut by ahb_rst_n");
+      first_access(engine_word(3, WORD_NEXT), fourth ^ 32'hFFFF, "write after a read cut by ahb_rst_n");
       u_ahb.expect_read(engine_word(3, WORD_NEXT), fourth ^ 32'hFFFF, "write after ahb_rst_n");
       u_ahb.expect_read(engine_word(0, WORD_MATCH + (i % 4)), graph.match_row[state][32*(i % 4) +: 32],
                         "match row loaded before ahb_rst_n");

@@ -83,125 +83,129 @@ package parse_graph;
     return {result3, result2, result1, result0};
   endfunction
 
-  function automatic void set_state(tables graph, bit [7:0] state, bit [127:0] match,
-                                    bit [63:0] next);
-    graph.match_row[state] = match;
-    graph.next_row[state] = next;
+  // The rows go to a package variable, not a handle argument: Verilator's
+  // split of the inlined graph lost such an argument between parts.
+  tables current;
+
+  function automatic void set_state(bit [7:0] state, bit [127:0] match, bit [63:0] next);
+    current.match_row[state] = match;
+    current.next_row[state] = next;
   endfunction
 
-  function automatic void set_class(tables graph, bit [7:0] state, bit [15:0] length_rule,
+  function automatic void set_class(bit [7:0] state, bit [15:0] length_rule,
                                     bit [15:0] commands [$]);
     bit [255:0] row = '0;
     foreach (commands[i]) row[16*i +: 16] = commands[i];
     row[207:192] = length_rule;
-    graph.extract_row[state[7:2]] = row;
+    current.extract_row[state[7:2]] = row;
   endfunction
 
   // GRAPH
   function automatic tables build();
-    tables graph = new();
     bit [31:0] any = rule(16'h0000, 16'h0000);
 
-    graph.start_state = ETH;
-    graph.start_lookahead = LOOK_ETHERTYPE;
+    current = new();
+    current.start_state = ETH;
+    current.start_lookahead = LOOK_ETHERTYPE;
 
     // Ethernet, with no default rule outside a tunnel
-    set_class(graph, ETH, fixed_length(14),
+    set_class(ETH, fixed_length(14),
               '{take(0, 0), take(2, 1), take(4, 2), take(6, 3), take(8, 4), take(10, 5)});
-    set_state(graph, ETH,
+    set_state(ETH,
               rules(rule(16'h0800, 16'hFFFF), rule(16'h86DD, 16'hFFFF), rule(16'h8100, 16'hFFFF),
                 rule(16'h88A8, 16'hFFFF)),
               results(go(IPV4, LOOK_IPV4), go(IPV6_FIRST, LOOK_IPV6), go(VLAN, LOOK_VLAN),
                 go(VLAN, LOOK_VLAN)));
-    set_state(graph, ETH_INNER,
+    set_state(ETH_INNER,
               rules(rule(16'h0800, 16'hFFFF), rule(16'h86DD, 16'hFFFF), rule(16'h8100, 16'hFFFF), any),
               results(go(IPV4, LOOK_IPV4), go(IPV6_FIRST, LOOK_IPV6), go(VLAN, LOOK_VLAN), stop()));
 
     // VLAN tag
-    set_class(graph, VLAN, fixed_length(4), '{take(0, 6)});
-    set_state(graph, VLAN,
+    set_class(VLAN, fixed_length(4), '{take(0, 6)});
+    set_state(VLAN,
               rules(rule(16'h0800, 16'hFFFF), rule(16'h86DD, 16'hFFFF), rule(16'h8100, 16'hFFFF), any),
               results(go(IPV4, LOOK_IPV4), go(IPV6_FIRST, LOOK_IPV6), go(VLAN, LOOK_VLAN), stop()));
 
     // IPv4, length from IHL
-    set_class(graph, IPV4, nibble_length(0, 1'b0, 0),
+    set_class(IPV4, nibble_length(0, 1'b0, 0),
               '{take(2, 7), take(8, 8), take(12, 9), take(14, 10), take(16, 11), take(18, 12)});
-    set_state(graph, IPV4,
+    set_state(IPV4,
               rules(rule(16'h0600, 16'hFF00), rule(16'h1100, 16'hFF00), rule(16'h3200, 16'hFF00), any),
               results(go(TCP, 5'd0), go(UDP, LOOK_PORT), go(ESP, 5'd0), stop()));
 
     // IPv6 in three steps: bytes 0 to 7, then the addresses from the same window
-    set_class(graph, IPV6_FIRST, fixed_length(8),
+    set_class(IPV6_FIRST, fixed_length(8),
               '{take(4, 7), take(6, 8), take(8, 9), take(10, 10), take(12, 11), take(14, 12)});
-    set_state(graph, IPV6_FIRST,
+    set_state(IPV6_FIRST,
               rules(rule(16'h0600, 16'hFF00), rule(16'h1100, 16'hFF00), rule(16'h0000, 16'hFF00), any),
               results(go(IPV6_SECOND + BRANCH_TCP, 5'd0), go(IPV6_SECOND + BRANCH_UDP, 5'd0),
                 go(IPV6_SECOND + BRANCH_OPTIONS, 5'd0), go(IPV6_SECOND + BRANCH_OTHER, 5'd0)));
-    set_class(graph, IPV6_SECOND, fixed_length(0),
+    set_class(IPV6_SECOND, fixed_length(0),
               '{take(8, 13), take(10, 14), take(12, 15), take(14, 16), take(16, 17), take(18, 18)});
-    set_class(graph, IPV6_THIRD, fixed_length(32),
+    set_class(IPV6_THIRD, fixed_length(32),
               '{take(20, 19), take(22, 20), take(24, 21), take(26, 22), take(28, 23), take(30, 24)});
     for (int branch = 0; branch < 4; branch++) begin
-      set_state(graph, IPV6_SECOND + branch, rules(any, any, any, any),
+      set_state(IPV6_SECOND + branch, rules(any, any, any, any),
                 results(go(IPV6_THIRD + branch, 5'd0), stop(), stop(), stop()));
     end
-    set_state(graph, IPV6_THIRD + BRANCH_TCP, rules(any, any, any, any),
+    set_state(IPV6_THIRD + BRANCH_TCP, rules(any, any, any, any),
               results(go(TCP, 5'd0), stop(), stop(), stop()));
-    set_state(graph, IPV6_THIRD + BRANCH_UDP, rules(any, any, any, any),
+    set_state(IPV6_THIRD + BRANCH_UDP, rules(any, any, any, any),
               results(go(UDP, LOOK_PORT), stop(), stop(), stop()));
-    set_state(graph, IPV6_THIRD + BRANCH_OPTIONS, rules(any, any, any, any),
+    set_state(IPV6_THIRD + BRANCH_OPTIONS, rules(any, any, any, any),
               results(go(IPV6_OPTIONS, 5'd0), stop(), stop(), stop()));
-    set_state(graph, IPV6_THIRD + BRANCH_OTHER, rules(any, any, any, any),
+    set_state(IPV6_THIRD + BRANCH_OTHER, rules(any, any, any, any),
               results(stop(), stop(), stop(), stop()));
 
     // Hop-by-hop options, 8-bit length in units of 8 bytes
-    set_class(graph, IPV6_OPTIONS, byte_length(1, 1'b1, 8), '{take_byte(0, 31)});
-    set_state(graph, IPV6_OPTIONS,
+    set_class(IPV6_OPTIONS, byte_length(1, 1'b1, 8), '{take_byte(0, 31)});
+    set_state(IPV6_OPTIONS,
               rules(rule(16'h0600, 16'hFF00), rule(16'h1100, 16'hFF00), any, any),
               results(go(TCP, 5'd0), go(UDP, LOOK_PORT), stop(), stop()));
 
     // TCP, length from the data offset
-    set_class(graph, TCP, nibble_length(12, 1'b1, 0),
+    set_class(TCP, nibble_length(12, 1'b1, 0),
               '{take(0, 25), take(2, 26), take(4, 27), take(6, 28), take(12, 29), take(14, 30)});
-    set_state(graph, TCP, rules(any, any, any, any), results(stop(), stop(), stop(), stop()));
+    set_state(TCP, rules(any, any, any, any), results(stop(), stop(), stop(), stop()));
 
     // UDP
-    set_class(graph, UDP, fixed_length(8), '{take(0, 25), take(2, 26), take(4, 27), take(6, 28)});
-    set_state(graph, UDP,
+    set_class(UDP, fixed_length(8), '{take(0, 25), take(2, 26), take(4, 27), take(6, 28)});
+    set_state(UDP,
               rules(rule(PORT_VXLAN, 16'hFFFF), rule(PORT_ECHO, 16'hFFFF), rule(PORT_NATT, 16'hFFFF), any),
               results(go(VXLAN, 5'd0), go(LOOP, 5'd0), go(ESP, 5'd0), stop()));
 
     // VXLAN, saved when the I flag is set
-    set_class(graph, VXLAN, fixed_length(8), '{take(4, 31), take_byte(6, 30)});
-    set_state(graph, VXLAN, rules(rule(16'h0800, 16'h0800), any, any, any),
+    set_class(VXLAN, fixed_length(8), '{take(4, 31), take_byte(6, 30)});
+    set_state(VXLAN, rules(rule(16'h0800, 16'h0800), any, any, any),
               results(save(ETH_INNER, LOOK_ETHERTYPE, 1'b0), stop(), stop(), stop()));
 
     // ESP, saved with the next header from the trailer
-    set_class(graph, ESP, fixed_length(8), '{take(0, 29), take(2, 31), take(6, 30)});
-    set_state(graph, ESP, rules(any, any, any, any),
+    set_class(ESP, fixed_length(8), '{take(0, 29), take(2, 31), take(6, 30)});
+    set_state(ESP, rules(any, any, any, any),
               results(save(DISPATCH, 5'd0, 1'b1), stop(), stop(), stop()));
 
     // Protocol dispatch after ESP, with no default rule
-    set_class(graph, DISPATCH, fixed_length(0), '{});
-    set_state(graph, DISPATCH,
+    set_class(DISPATCH, fixed_length(0), '{});
+    set_state(DISPATCH,
               rules(rule(16'h0006, 16'h00FF), rule(16'h0011, 16'h00FF), rule(16'h0004, 16'h00FF),
                 rule(16'h0029, 16'h00FF)),
               results(go(TCP, 5'd0), go(UDP, LOOK_PORT), go(IPV4, LOOK_IPV4), go(IPV6_FIRST, LOOK_IPV6)));
 
     // Loop without progress. Both commands name container 31, and the later one wins.
-    set_class(graph, LOOP, fixed_length(0), '{take(0, 31), take_byte(1, 31)});
-    set_state(graph, LOOP, rules(any, any, any, any), results(go(LOOP, 5'd0), stop(), stop(), stop()));
+    set_class(LOOP, fixed_length(0), '{take(0, 31), take_byte(1, 31)});
+    set_state(LOOP, rules(any, any, any, any), results(go(LOOP, 5'd0), stop(), stop(), stop()));
 
-    return graph;
+    return current;
   endfunction
 
   // IPv4 as changed under traffic: UDP is tried first and the addresses swap
   // containers. Match and next rows changed alone would send UDP to TCP.
   function automatic tables build_updated();
     tables graph = build();
-    set_class(graph, IPV4, nibble_length(0, 1'b0, 0),
+    current = graph;
+    set_class(IPV4, nibble_length(0, 1'b0, 0),
               '{take(2, 7), take(8, 8), take(12, 11), take(14, 12), take(16, 9), take(18, 10)});
-    set_state(graph, IPV4,
+    set_state(IPV4,
               rules(rule(16'h1100, 16'hFF00), rule(16'h0600, 16'hFF00), rule(16'h3200, 16'hFF00),
                 rule(16'h0000, 16'h0000)),
               results(go(UDP, LOOK_PORT), go(TCP, 5'd0), go(ESP, 5'd0), stop()));
