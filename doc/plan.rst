@@ -194,3 +194,45 @@ no model for ``fakeram7_64x256`` and a model with the wrong ports for
 (``rtl/macros/``). A read of the address being written in the same cycle
 returns the old word, and the design never relies on it. All macro pins are
 on the left edge, on M4.
+
+Sizes
+-----
+
+The estimates of the plan were 27,000 cells a partition and 16,000 at the
+top. The first synthesis at the slow corner corrects them. The derivation
+of the outline from these figures is in the floorplan note
+(``floorplan.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Measured cells
+     - Flip-flops
+     - Cell area (um2)
+   * - ``parse_engine``
+     - 27,000
+     - 29,526
+     - 5,325
+     - 4,081
+   * - ``mpp_top`` without partitions
+     - 16,000
+     - 45,901
+     - 13,518
+     - 6,685
+
+- The partition was measured with ``EXTRACTORS`` at 6, the accepted
+  setting nearest the estimate. At 8 it had 31,782 cells.
+- The top is almost three times its estimate. Its flip-flops are the
+  bulk: the 512-bit input and beat registers of ingress and ``crypto_if``,
+  three save-buffer entries of 576 bits per first-pass engine, the merge
+  holding registers and the output queue. The forwarding that the context
+  store needs (every read takes a queued save or the write-back ahead of
+  the macros) takes about 10,000 cells. None of it is padding, and the
+  function keeps all of it.
+- Measured outline: each partition 217.67 x 88.29 um, the die
+  449.51 x 345.87 um (1.30:1), with a band of 145.1 um along the north
+  edge. The band is taller than planned because the outline keeps 1.3:1
+  with wider partitions. The extra height eases the band's east-west
+  wiring.

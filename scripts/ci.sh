@@ -48,15 +48,9 @@ step_fails() {
 
 rm -f build/ci/partition.result
 
-# FUNCTION
-step bench signoff run signoff/mpp_top.toml --only lock,design,bench --out build/signoff/ci_bench
-
-# RESET CHECK
-step xcheck scripts/xcheck.sh
-step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests/cases/xcheck_unreset.sv
-
-# IMPLEMENTATION
-# The partition and the top run side by side, seven threads each.
+# PARTITION FLOW
+# The partition's flow runs in the background, seven threads, beside the
+# function checks and the top's synthesis.
 (
     passed=0
     failed=0
@@ -69,6 +63,14 @@ step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests
 ) > build/ci/partition.out 2>&1 &
 partition_job=$!
 
+# FUNCTION
+step bench_mutants signoff run signoff/mpp_top.toml --only lock,design,bench,mutants -j 7 --out build/signoff/ci_bench
+
+# RESET CHECK
+step xcheck scripts/xcheck.sh
+step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests/cases/xcheck_unreset.sv
+
+# TOP SYNTHESIS
 step synth_mpp_top make synth-mpp_top-ci THREADS=7
 step early_mpp_top make early-mpp_top
 
