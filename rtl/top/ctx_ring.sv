@@ -82,7 +82,7 @@ module ctx_ring #(
       end else if (vector_taken && head_tag[6:0] == 7'(index)) begin
         state[index] <= IDLE;
       end else if (accept_valid && accept_index == 7'(index)) begin
-        state[index] <= accept_waiting ? WAITING : DONE;
+        state[index] <= context_state_t'(accept_waiting ? WAITING : DONE);
       end else if (writeback_load && writeback_load_index == 7'(index)) begin
         state[index] <= DONE;
       end else if (check_resume && check_tag[6:0] == 7'(index)) begin

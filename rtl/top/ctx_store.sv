@@ -170,10 +170,16 @@ module ctx_store #(
 
   // MACROS
   for (genvar word = 0; word < 9; word++) begin : g_word
+    logic       word_read;
+    logic [6:0] word_index;
+
+    assign word_read  = word == 8 ? high_read : low_read;
+    assign word_index = word == 8 ? high_index : low_index;
+
     rf_128x64 u_rf (
       .clk          (clk),
-      .read_enable  (word == 8 ? high_read : low_read),
-      .read_index   (word == 8 ? high_index : low_index),
+      .read_enable  (word_read),
+      .read_index   (word_index),
       .read_data    (macro_context[64*word +: 64]),
       .write_enable (write_enable),
       .write_index  (write_index),

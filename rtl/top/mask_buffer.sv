@@ -29,7 +29,7 @@ module mask_buffer #(
   logic [POINTER-1:0]   free_index;
   logic [POINTER-1:0]   written_index;
   logic [POINTER:0]     used;
-  logic [1:0][ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0]   hit [2];
   logic [ENTRIES-1:0]   released;
 
   // FREE ENTRY
