@@ -151,7 +151,10 @@ ends at a save action.
      - Byte offset of the payload in the header
 
 Requests leave in the order in which first passes end, which need not be the
-arrival order. The crypto engine must return the payload bytes that follow
+arrival order. Up to four requests wait inside the block while
+``crypto_req_ready`` is low. Packets that end without a save keep flowing
+meanwhile; a further save waits, and holds its first-pass engine once that
+engine's result buffer is full. The crypto engine must return the payload bytes that follow
 ``offset`` in the packet, decrypted or decapsulated, tagged with ``tag``.
 
 Crypto return

@@ -81,7 +81,17 @@ the expected vectors hold for any extractor count from 6 to 12.
    * - 52
      - IPv6 hop-by-hop options
      - 8-bit field times 8 plus 8
-     - next header
+     - next header, 253 to the lookahead probe
+   * - 56
+     - probe selector
+     - 0
+     - first byte: 1, 15, 16 or 31 is the probe's lookahead offset, no
+       default rule
+   * - 60
+     - lookahead probe
+     - 0
+     - the field at that offset equal to 0x5A3C ends the pass, else no rule
+       matches
    * - 28
      - TCP
      - data offset times 4
@@ -109,6 +119,8 @@ the expected vectors hold for any extractor count from 6 to 12.
 
 The IPv6 addresses fill containers 9 to 24 over states 16, 20 to 23 and 24
 to 27. State 48 has two commands on container 31, so the later one must win.
+State 60 copies window bytes 31 and 32 into container 31, so both its
+lookahead at offset 31 and its extract reach the byte past the first 32.
 
 Reference model
 ---------------
@@ -179,15 +191,17 @@ Test plan
      - DR-01, DR-02, DR-03, DR-08, DR-19, DR-20, throughput rule
    * - ``resets``
      - ``pkt_rst_n`` for 16 AHB cycles with a staging write, packets and
-       returns in flight, then a 3-cycle pulse. ``ahb_rst_n`` cut into a
-       staging write and into a table read after 1 to 13 cycles, under
-       traffic.
+       returns in flight, then a 3-cycle pulse. A 3-cycle pulse with all 128
+       contexts done and unreleased, then 130 packets one at a time.
+       ``ahb_rst_n`` cut into a staging write and into a table read after 1
+       to 13 cycles, under traffic.
      - AHB ERROR windows after the fall and in the first cycle after the
        rise, normal accesses from 16 cycles. Registers cleared, tables kept,
        ``pkt_in_tready`` low until ``CTRL`` is written, a stale return
-       dropped. A cut write lands whole or not at all. The first access in
-       the cycle after ``ahb_rst_n`` rises is performed. Every later access
-       gets its own answer.
+       dropped. Every context freed by the reset, so no vector leaves ahead
+       of its packet. A cut write lands whole or not at all. The first
+       access in the cycle after ``ahb_rst_n`` rises is performed. Every
+       later access gets its own answer.
      - DR-09, DR-10, DR-21, Resets
    * - ``crypto_errors``
      - Returns with the wrong lap, for a context never requested, duplicated
@@ -201,9 +215,16 @@ Test plan
      - Runts cut inside the TCP data offset (44 and 46 bytes), the
        ethertype (13) and the IPv4 lookahead (24), each after a full 96-byte
        packet and zero to two others. A 60-byte TCP frame. Empty, one-byte,
-       long and option-carrying packets, then random cuts.
+       long and option-carrying packets, then random cuts. Then, on ``pkt_in``
+       and in VXLAN and ESP returns, with each pair of engines alone: IPv6
+       with no next header cut 8 or 9 bytes in, UDP to port 7 cut at its end,
+       TCP cut 13 or 14 bytes in. Headers and returns of every length from
+       64 to 96 bytes, with a TCP field ending at or next to the last byte.
      - Cause 2 and no stale bytes. The 60-byte frame has its whole TCP
-       header and cause 0.
+       header and cause 0. A lookahead past the end in a state whose masks
+       are all zero does not truncate (cause 0, or 3 in the loop), nor does
+       a cut after the length field's byte. The length counts every kept
+       byte of a second beat.
      - DR-12, DR-18
    * - ``esp``
      - ESP in transport mode with inner TCP source port 0x4A10, tunnel mode,
@@ -213,8 +234,11 @@ Test plan
      - DR-05
    * - ``ipv6``
      - IPv6 with TCP, UDP, hop-by-hop options and no transport header, then
-       random IPv6 packets and runts.
-     - Addresses in containers 9 to 24, every branch.
+       random IPv6 packets and runts. Lookahead probes at offsets 1, 15, 16
+       and 31, matching and with one bit off, in first passes and in VXLAN
+       and ESP returns, then 120 back to back to fill every header buffer.
+     - Addresses in containers 9 to 24, every branch. The lookahead field
+       and a two-byte extract at every probed offset.
      - DR-07
    * - ``table_update``
      - Accesses to unused and read-only addresses, an engine word through
@@ -229,11 +253,15 @@ Test plan
    * - ``backpressure``
      - ``CTRL`` with no first-pass engine, with no resume engine, and with
        one engine of each pass. ``vec_out_ready`` low until all 128 contexts
-       are in use, with and without waiting contexts. Random stalls on every
-       port with slow, reordered returns. Returns after 700 cycles.
+       are in use, with and without waiting contexts. The full ring then
+       taken one vector at a time for 128 steps, each step refilled. Four
+       saves whose requests ``crypto_req_ready`` holds, answered before they
+       are taken, then 60 plain packets. Random stalls on every port with
+       slow, reordered returns. Returns after 700 cycles.
      - ``pkt_in_tready`` and ``crypto_rsp_tready`` low while their engines
        are off. Exactly 128 packets taken, ``pkt_in_tready`` low,
-       ``STATUS`` 128.
+       ``STATUS`` 128. A vector taken frees its own context only. All 64
+       vectors leave while the four requests wait.
      - DR-19, ``tready`` rules
    * - ``latency``
      - Single resumes of 2, 3 and 4 transitions with nothing else in flight.
@@ -314,4 +342,4 @@ above and these entries, each with ``+period_ns`` added last:
    +test=esp +seed=5             +test=random +seed=11
    +test=ipv6 +seed=6            +test=random +seed=12
 
-Together they take about 10 s of Verilator time on RTL.
+Together they take about 11 s of Verilator time on RTL.

@@ -216,6 +216,12 @@ module crypto_engine (
     inject(req_tag, item.inner, item.decrypt_error, item.next_header, ACCEPT);
   endfunction
 
+  // Answer a request that is still queued behind the port
+  function automatic void answer_ahead(bit [7:0] tag, packet item);
+    answered_early[tag] = 1'b1;
+    inject(tag, item.inner, item.decrypt_error, item.next_header, EITHER);
+  endfunction
+
   function automatic bit idle();
     return jobs.size() == 0 && !sending;
   endfunction

@@ -677,11 +677,34 @@ module mpp_tb;
     check_registers("after ahb_rst_n");
   endtask
 
+  // pkt_rst_n with all 128 contexts done and unreleased. Packets then go
+  // through one at a time, so the release pointer meets every context with
+  // nothing behind it.
+  task automatic packet_reset_full_ring();
+    longint accepted = u_source.accepted;
+
+    u_sink.ready_percent = 0;
+    plain_traffic(CONTEXTS);
+    wait_accepted(accepted + CONTEXTS);
+    pkt_cycles(60);
+    u_ahb.expect_read(STATUS, 32'd128, "STATUS before pkt_rst_n with a full ring");
+    restart_packet_domain();
+    u_sink.ready_percent = 100;
+    check_registers("after pkt_rst_n with a full ring");
+    for (int i = 0; i < CONTEXTS + 2; i++) begin
+      send(make.vlan_packet(make.random.chance(50), 96));
+      drain("one packet after pkt_rst_n with a full ring");
+    end
+    check_registers("after every context following pkt_rst_n");
+  endtask
+
   task automatic run_resets();
     u_sink.ready_percent = 80;
     u_crypto.latency = 30;
     packet_reset_long();
     packet_reset_short();
+    packet_reset_full_ring();
+    u_sink.ready_percent = 80;
     ahb_reset_cases();
   endtask
 
@@ -811,6 +834,88 @@ module mpp_tb;
       fail($sformatf("bench: %s gives cause %0d cvalid %08h", what, pass.cause, pass.result.cvalid));
   endfunction
 
+  function automatic void expect_resume(packet item, bit [3:0] cause, string what);
+    pass_result first = parse(graph, item.first_bytes(), graph.start_state, graph.start_lookahead,
+                              1'b0, 1'b0, 8'h00);
+    pass_result second = parse(graph, item.inner_bytes(), first.next_state, first.next_lookahead, 1'b1,
+                               first.trailer, item.next_header);
+    if (first.cause != CAUSE_SAVE || second.cause != cause)
+      fail($sformatf("bench: %s gives causes %0d and %0d", what, first.cause, second.cause));
+  endfunction
+
+  // Headers that end where a lookahead with all masks zero, or the byte after
+  // a length field, falls outside them. Each pair of engines runs alone, so
+  // that every engine parses each case.
+  task automatic cuts_past_fields();
+    bit [3:0] pairs [2] = '{4'h5, 4'hA};
+    bit [7:0] frame [$];
+    packet    item;
+
+    foreach (pairs[p]) begin
+      u_ahb.write(CTRL, {28'd0, pairs[p]});
+
+      // IPv6 with no next header, cut inside the field after it
+      for (int length = 22; length <= 23; length++) begin
+        item = make.cut(make.ipv6_packet(BRANCH_OTHER, 96), length);
+        expect_pass(item, CAUSE_END, 32'h0000_01BF, 32'h01FF_FE00, "bare IPv6 runt");
+        send(item);
+        frame = {};
+        make.ethernet(frame, 16'h86DD);
+        make.ipv6(frame, 8'd59);
+        make.trim(frame, length);
+        item = make.vxlan_carrying(frame);
+        expect_resume(item, CAUSE_END, "bare IPv6 runt behind VXLAN");
+        send(item);
+        frame = {};
+        make.ipv6(frame, 8'd59);
+        make.trim(frame, length - 14);
+        item = make.esp_carrying(8'h29, frame);
+        expect_resume(item, CAUSE_END, "bare IPv6 runt behind ESP");
+        send(item);
+      end
+
+      // UDP to the echo port, cut at its end, so the loop state reads nothing
+      item = make.cut(make.plain_udp(PORT_ECHO, 96), 42);
+      expect_pass(item, CAUSE_LOOP, 32'h1E00_1FBF, 32'h0, "UDP echo runt");
+      send(item);
+      frame = {};
+      make.ethernet(frame, 16'h0800);
+      make.ipv4(frame, 8'd17, 5);
+      make.udp(frame, PORT_ECHO);
+      item = make.vxlan_carrying(frame);
+      expect_resume(item, CAUSE_LOOP, "UDP echo runt behind VXLAN");
+      send(item);
+      frame = {};
+      make.udp(frame, PORT_ECHO);
+      item = make.esp_carrying(8'd17, frame);
+      expect_resume(item, CAUSE_LOOP, "UDP echo runt behind ESP");
+      send(item);
+
+      // TCP cut one and two bytes past its data offset
+      for (int length = 13; length <= 14; length++) begin
+        item = make.cut(make.plain_tcp(5, 5, 96), 34 + length);
+        expect_pass(item, CAUSE_END, 32'h1E00_1FBF, 32'h4000_0000, "TCP cut after its data offset");
+        send(item);
+        frame = {};
+        make.ethernet(frame, 16'h0800);
+        make.ipv4(frame, 8'd6, 5);
+        make.tcp(frame, make.random.word(), 5);
+        make.trim(frame, 34 + length);
+        item = make.vxlan_carrying(frame);
+        expect_resume(item, CAUSE_END, "TCP cut after its data offset behind VXLAN");
+        send(item);
+        frame = {};
+        make.tcp(frame, make.random.word(), 5);
+        make.trim(frame, length);
+        item = make.esp_carrying(8'd6, frame);
+        expect_resume(item, CAUSE_END, "TCP cut after its data offset behind ESP");
+        send(item);
+      end
+      drain("cuts past fields");
+    end
+    u_ahb.write(CTRL, 32'hF);
+  endtask
+
   task automatic run_runts();
     packet item;
     for (int round = 0; round < 4; round++) begin
@@ -857,6 +962,16 @@ module mpp_tb;
       send(make.cut(make.any_packet(), make.random.range(0, 96)));
     end
     drain("random runts");
+    cuts_past_fields();
+
+    // Headers and crypto returns that end at every byte of a second beat
+    u_source.gap_percent = 0;
+    u_sink.ready_percent = 100;
+    for (int length = 64; length <= 96; length++) begin
+      send(make.tcp_of_length(length));
+      send(make.tunnel_of_length(length));
+    end
+    drain("lengths on a second beat");
     check_registers("after runts");
   endtask
 
@@ -903,6 +1018,41 @@ module mpp_tb;
     check_registers("after ESP");
   endtask
 
+  // Lookahead fields in the middle and at the far end of the window, in
+  // first passes and in resumes behind VXLAN and ESP, then back to back to
+  // reach every header buffer
+  task automatic lookahead_probes();
+    int    offsets [4] = '{1, 15, 16, 31};
+    packet item;
+
+    u_sink.ready_percent = 100;
+    foreach (offsets[i]) begin
+      for (int hit = 1; hit >= 0; hit--) begin
+        item = make.probe_packet(offsets[i], hit[0]);
+        expect_pass(item, hit ? CAUSE_END : CAUSE_NO_MATCH, 32'h0, 32'h0, "lookahead probe");
+        send(item);
+        item = make.probe_tunnel(offsets[i], hit[0]);
+        expect_resume(item, hit ? CAUSE_END : CAUSE_NO_MATCH, "lookahead probe behind VXLAN");
+        send(item);
+        item = make.probe_esp(offsets[i], hit[0]);
+        expect_resume(item, hit ? CAUSE_END : CAUSE_NO_MATCH, "lookahead probe behind ESP");
+        send(item);
+      end
+      drain("lookahead probes");
+    end
+
+    for (int i = 0; i < 120; i++) begin
+      int offset = offsets[make.random.below(4)];
+      bit hit = make.random.chance(80);
+      case (i % 3)
+        0: send(make.probe_packet(offset, hit));
+        1: send(make.probe_tunnel(offset, hit));
+        default: send(make.probe_esp(offset, hit));
+      endcase
+    end
+    drain("lookahead probes back to back");
+  endtask
+
   // IPV6
   task automatic run_ipv6();
     packet item;
@@ -920,6 +1070,7 @@ module mpp_tb;
     end
     u_sink.ready_percent = 75;
     drain("IPv6 mix");
+    lookahead_probes();
     check_registers("after IPv6");
   endtask
 
@@ -1074,9 +1225,68 @@ module mpp_tb;
     u_ahb.write(CTRL, 32'hF);
   endtask
 
+  // Plain saves go on while crypto_req_ready holds the request queue full
+  // with its four requests. The four packets are answered before their
+  // requests are taken, so every vector must leave while the requests wait.
+  task automatic requests_held();
+    longint requests = u_crypto.requests;
+    longint taken = u_sink.taken;
+    int     first = sb.ring.arrivals;
+    int     waited = 0;
+    packet  tunnels [4];
+
+    u_crypto.ready_percent = 0;
+    u_sink.ready_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      tunnels[i] = make.tunnel(78, 1'b1);
+      send(tunnels[i]);
+    end
+    wait_sent();
+    pkt_cycles(60);
+    for (int i = 0; i < 4; i++) u_crypto.answer_ahead(tag_of_arrival(first + i), tunnels[i]);
+    plain_traffic(60);
+    while (u_sink.taken - taken < 64) begin
+      @(posedge pkt_clk);
+      if (++waited > 4000) begin
+        fail($sformatf("%0d of 64 vectors taken while four crypto requests wait", u_sink.taken - taken));
+        break;
+      end
+    end
+    if (u_crypto.requests != requests || !crypto_req_valid) fail("crypto requests not held");
+    u_crypto.ready_percent = 100;
+    drain("crypto requests held");
+  endtask
+
+  // With the ring full, each vector taken frees its own context and no other.
+  // One vector is taken at a time, and the next packet fills the freed context
+  // and ends its first pass before the following one, so the head passes every
+  // context while the context behind it holds the newest packet.
+  task automatic step_full_ring();
+    longint accepted = u_source.accepted;
+
+    u_crypto.latency = 20;
+    u_sink.ready_percent = 100;
+    u_sink.credits = 0;
+    plain_traffic(CONTEXTS);
+    wait_accepted(accepted + CONTEXTS);
+    pkt_cycles(40);
+    for (int step = 0; step < CONTEXTS; step++) begin
+      if (step % 4 == 3) send(make.tunnel(78, 1'b1));
+      else send(make.vlan_packet(make.random.chance(50), 96));
+      u_sink.credits = 1;
+      wait_accepted(accepted + CONTEXTS + step + 1);
+      pkt_cycles(48);
+      if (u_sink.credits != 0) fail("full ring: head vector not offered");
+    end
+    u_sink.credits = -1;
+    drain("full ring taken one at a time");
+  endtask
+
   task automatic run_backpressure();
     engine_enables();
     fill_contexts(1'b0);
+    step_full_ring();
+    requests_held();
     u_crypto.latency = 300;
     fill_contexts(1'b1);
     check_registers("after a full ring");

@@ -309,6 +309,105 @@ package packet_factory;
       return plain_udp(PORT_ECHO, 96);
     endfunction
 
+    // Inner bytes given whole, behind VXLAN or ESP
+    function packet vxlan_carrying(bit [7:0] frame [$]);
+      packet item = new("vxlan");
+      ethernet(item.bytes, 16'h0800);
+      ipv4(item.bytes, 8'd17, 5);
+      udp(item.bytes, PORT_VXLAN);
+      vxlan(item.bytes, 8'h08);
+      item.inner = frame;
+      foreach (item.inner[i]) item.bytes.push_back(item.inner[i]);
+      return item;
+    endfunction
+
+    function packet esp_carrying(bit [7:0] next_header, bit [7:0] payload [$]);
+      packet item = new("esp");
+      ethernet(item.bytes, 16'h8100);
+      vlan(item.bytes, 16'h0800);
+      ipv4(item.bytes, 8'd50, 5);
+      esp(item.bytes);
+      item.inner = payload;
+      item.next_header = next_header;
+      return finish(item, 128);
+    endfunction
+
+    function void trim(ref bit [7:0] data [$], input int length);
+      while (data.size() > length) void'(data.pop_back());
+      if (data.size() < length) put_random(data, length - data.size());
+    endfunction
+
+    // TCP placed so that a header of this length ends in or just past one of
+    // its fields, where a length one or two bytes off changes the vector.
+    // TCP starts 34 to 78 bytes into the frame, in steps of 4.
+    function int tcp_start_for(int length);
+      int ends [8] = '{14, 13, 16, 8, 6, 4, 2, 15};
+      foreach (ends[i]) begin
+        int start = length - ends[i];
+        if (start % 4 == 2 && start >= 34 && start <= 78) return start;
+      end
+      return 78;
+    endfunction
+
+    function void tcp_frame(ref bit [7:0] data [$], input int length);
+      int start = tcp_start_for(length);
+      bit tagged_frame = start > 74 || (start >= 38 && random.chance(50));
+      ethernet(data, tagged_frame ? 16'h8100 : 16'h0800);
+      if (tagged_frame) vlan(data, 16'h0800);
+      ipv4(data, 8'd6, (start - data.size()) / 4);
+      tcp(data, random.word(), 5);
+      trim(data, length);
+    endfunction
+
+    function packet tcp_of_length(int length);
+      packet item = new("tcp_length");
+      tcp_frame(item.bytes, length);
+      return item;
+    endfunction
+
+    function packet tunnel_of_length(int length);
+      bit [7:0] frame [$];
+      tcp_frame(frame, length);
+      return vxlan_carrying(frame);
+    endfunction
+
+    // Lookahead probe behind an IPv6 options header. The selector byte names
+    // the lookahead offset of the probed field, which holds PROBE_VALUE, or
+    // that value with one bit inverted.
+    function void probe(ref bit [7:0] data [$], input int lookahead, input bit hit);
+      int        start;
+      bit [15:0] value = hit ? PROBE_VALUE : PROBE_VALUE ^ (16'h0001 << random.below(16));
+      ipv6(data, 8'd0);
+      ipv6_options(data, NEXT_PROBE, 0);
+      start = data.size();
+      data.push_back(8'(lookahead));
+      put_random(data, 33);
+      data[start + lookahead] = value[15:8];
+      data[start + lookahead + 1] = value[7:0];
+    endfunction
+
+    function packet probe_packet(int lookahead, bit hit);
+      packet item = new("probe");
+      ethernet(item.bytes, 16'h86DD);
+      probe(item.bytes, lookahead, hit);
+      return finish(item, random.range(96, 128));
+    endfunction
+
+    function packet probe_tunnel(int lookahead, bit hit);
+      bit [7:0] frame [$];
+      ethernet(frame, 16'h86DD);
+      probe(frame, lookahead, hit);
+      trim(frame, 96);
+      return vxlan_carrying(frame);
+    endfunction
+
+    function packet probe_esp(int lookahead, bit hit);
+      bit [7:0] payload [$];
+      probe(payload, lookahead, hit);
+      trim(payload, random.range(82, 96));
+      return esp_carrying(8'h29, payload);
+    endfunction
+
     // Cut a packet to a length
     function packet cut(packet item, int length);
       packet short_item = new({item.kind, "_runt"});

@@ -18,6 +18,8 @@ package parse_graph;
   localparam bit [7:0] DISPATCH     = 8'd44;
   localparam bit [7:0] LOOP         = 8'd48;
   localparam bit [7:0] IPV6_OPTIONS = 8'd52;
+  localparam bit [7:0] PROBE_SELECT = 8'd56;
+  localparam bit [7:0] PROBE        = 8'd60;
 
   // IPv6 branches carried in the state number
   localparam int BRANCH_TCP     = 0;
@@ -35,6 +37,10 @@ package parse_graph;
   localparam bit [15:0] PORT_VXLAN = 16'd4789;
   localparam bit [15:0] PORT_NATT  = 16'd4500;
   localparam bit [15:0] PORT_ECHO  = 16'd7;
+
+  // Lookahead probe behind an options header with next header 253
+  localparam bit [7:0]  NEXT_PROBE  = 8'd253;
+  localparam bit [15:0] PROBE_VALUE = 16'h5A3C;
 
   // ROW FIELDS
   function automatic bit [31:0] rule(bit [15:0] value, bit [15:0] mask);
@@ -160,8 +166,21 @@ package parse_graph;
     // Hop-by-hop options, 8-bit length in units of 8 bytes
     set_class(IPV6_OPTIONS, byte_length(1, 1'b1, 8), '{take_byte(0, 31)});
     set_state(IPV6_OPTIONS,
-              rules(rule(16'h0600, 16'hFF00), rule(16'h1100, 16'hFF00), any, any),
-              results(go(TCP, 5'd0), go(UDP, LOOK_PORT), stop(), stop()));
+              rules(rule(16'h0600, 16'hFF00), rule(16'h1100, 16'hFF00), rule({NEXT_PROBE, 8'h00}, 16'hFF00), any),
+              results(go(TCP, 5'd0), go(UDP, LOOK_PORT), go(PROBE_SELECT, 5'd0), stop()));
+
+    // Lookahead probe. The first byte names the lookahead offset of the
+    // probed field, and only PROBE_VALUE there ends the pass without a miss.
+    set_class(PROBE_SELECT, fixed_length(0), '{});
+    set_state(PROBE_SELECT,
+              rules(rule(16'h0100, 16'hFF00), rule(16'h0F00, 16'hFF00), rule(16'h1000, 16'hFF00),
+                rule(16'h1F00, 16'hFF00)),
+              results(go(PROBE, 5'd1), go(PROBE, 5'd15), go(PROBE, 5'd16), go(PROBE, 5'd31)));
+    set_class(PROBE, fixed_length(0), '{take(31, 31)});
+    set_state(PROBE,
+              rules(rule(PROBE_VALUE, 16'hFFFF), rule(PROBE_VALUE, 16'hFFFF), rule(PROBE_VALUE, 16'hFFFF),
+                rule(PROBE_VALUE, 16'hFFFF)),
+              results(stop(), stop(), stop(), stop()));
 
     // TCP, length from the data offset
     set_class(TCP, nibble_length(12, 1'b1, 0),
@@ -217,7 +236,7 @@ package parse_graph;
     states = '{ETH, ETH_INNER, VLAN, IPV4, IPV6_FIRST,
                IPV6_SECOND + 0, IPV6_SECOND + 1, IPV6_SECOND + 2, IPV6_SECOND + 3,
                IPV6_THIRD + 0, IPV6_THIRD + 1, IPV6_THIRD + 2, IPV6_THIRD + 3,
-               IPV6_OPTIONS, TCP, UDP, VXLAN, ESP, DISPATCH, LOOP};
+               IPV6_OPTIONS, TCP, UDP, VXLAN, ESP, DISPATCH, LOOP, PROBE_SELECT, PROBE};
   endfunction
 
 endpackage

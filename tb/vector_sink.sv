@@ -16,6 +16,7 @@ module vector_sink (
   int     ready_percent = 100;
   int     pause_every = 0;     // ready low for pause_length cycles every pause_every
   int     pause_length = 0;
+  longint credits = -1;        // vectors still to take, or -1 for no limit
   prng    random = new(64'd3);
 
   // STATE
@@ -52,9 +53,11 @@ module vector_sink (
         sb.vector_taken(data, cvalid, status);
         taken++;
         taken_cycle.push_back(cycle);
+        if (credits > 0) credits--;
       end
 
-      if (pause_every > 0 && (cycle % pause_every) < pause_length) ready <= 1'b0;
+      if (credits == 0) ready <= 1'b0;
+      else if (pause_every > 0 && (cycle % pause_every) < pause_length) ready <= 1'b0;
       else ready <= random.below(100) < ready_percent;
     end
   end
