@@ -343,3 +343,25 @@ above and these entries, each with ``+period_ns`` added last:
    +test=ipv6 +seed=6            +test=random +seed=12
 
 Together they take about 11 s of Verilator time on RTL.
+
+Coverage and mutants
+--------------------
+
+Coverage and mutants are measured by the sign-off command on these runs.
+On the RTL of commit ``e2be0b2`` the runs reach 99.8% of lines and 99.0% of
+branches, and catch 29 of 30 drawn mutants and 18 of 20 in control logic.
+
+Two survivors are left, and we found no test that can show them at the
+ports:
+
+- ``high_read`` and ``low_read`` of ``ctx_store`` stuck at 1 make the
+  context macros read every cycle. Each user of the read data (state
+  fetch, merge read, release read) samples it exactly one cycle after its
+  own read, and in that cycle the stuck enable reads the same index with
+  the same forwarding hits. The extra reads change only data that nothing
+  samples, so these are power-saving enables that the proof did not
+  settle in its time.
+
+One more mutant (the extract table's ``ce_in`` stuck at 1) is set aside by
+the command as an idle RAM pin when its proof ends in time, and counts as a
+survivor when the machine is loaded and the proof runs out of time.
