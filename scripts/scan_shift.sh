@@ -95,7 +95,7 @@ if [ "$level" = mpp_top ]; then
         fail "OpenROAD could not trace $partition_database, see $out/parse_engine/trace.log"
     fi
     partition_trace=$out/parse_engine
-    sources+=("$out/parse_engine/netlist.v")
+    sources+=("$out/parse_engine/netlist.v" "$out/parse_engine/stubs.v")
 fi
 
 if ! LEVEL=$level OUT=$out DB=$database SCAN_CASE=$case_file PARTITION_TRACE=$partition_trace \
