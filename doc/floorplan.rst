@@ -101,8 +101,8 @@ channel. Pins are placed again after the first global placement, next to their c
 Top
 ---
 
-The first synthesis of ``mpp_top``, with the partitions as black boxes, gave these cells.
-The area includes the nine register files (2,477 um2).
+The synthesis of ``mpp_top`` with the partitions as black boxes gives these cells. The 13 macros
+(four partitions and nine register files) are left out of the counts.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,9 @@ The area includes the nine register files (2,477 um2).
      - flops
      - area (um2)
    * - ``u_store``
-     - 12,277
-     - 3,531
-     - 4,307.1
+     - 20,882
+     - 4,138
+     - 2,668.6
    * - ``u_crypto``
      - 7,860
      - 2,947
@@ -128,62 +128,83 @@ The area includes the nine register files (2,477 um2).
      - 1,664
      - 840.1
    * - ``u_merge``
-     - 4,695
+     - 4,699
      - 1,465
-     - 715.4
+     - 722.1
    * - ``u_ring``
-     - 3,889
+     - 3,964
      - 415
-     - 444.3
+     - 451.2
+   * - ``u_masks``
+     - 1,791
+     - 335
+     - 250.1
    * - ``u_cfg``
      - 1,948
      - 314
      - 236.1
-   * - ``u_masks``
-     - 1,807
-     - 335
-     - 252.9
    * - reset synchronizers and top
-     - 21
+     - 17
      - 4
      - 2.0
    * - total
-     - 45,901
-     - 13,518
-     - 9,162.0
+     - 54,565
+     - 14,125
+     - 7,535.0
+
+Scan adds 1,030 um2 (14,125 flops at 0.0729 um2 each). The nine register files take 2,528 um2.
 
 Die
 ~~~
 
-The width is two partitions, one 12 um column channel and a 1.08 um margin on each side:
+The width is set by two partitions side by side, and the height by the 1.3:1 outline. Two grids
+fix the small numbers:
 
-* die width = 2 x 217.67 + 12 + 2 x 1.08 = 449.51 um
-* die height = 449.51 / 1.30 = 345.78 um, rounded up to 1,273 rows of the core, or 345.87 um
+* A partition's M5 pins meet the top's M5 tracks only where its origin is a whole number of M5
+  pitches (0.048 um), and the core starts a whole number of sites (0.054 um) from the die's
+  origin. The west and east margins are therefore 1.296 um, the first common multiple of the two
+  (0.432 um) past 1.08 um, and the partitions stand flush with the core.
+* The column channel is the widest whole number of sites under 12 um that keeps the east
+  partitions on the M5 tracks: 217 sites, or 11.718 um.
 
-The height is shared out from the south:
+This gives:
 
-* a 10 um strip for the AHB subordinate, clock and reset entry and the scan ports
-* two partitions of 88.29 um with a 12 um row channel between them
-* the band, which takes the rest: 145.1 um
+* die width = 2 x (1.296 + 217.674) + 11.718 = 449.658 um
+* die height = 449.658 / 1.30 = 345.89 um, rounded to 1,273 rows of 0.27 um and a 1.08 um margin
+  at each end, or 345.87 um (1.3001:1)
 
-The band is taller than the 90 um of the first estimate, because the partition is wider than
-estimated and the outline must stay 1.3:1. We keep the extra height in the band rather than pad the
-partitions, because the band's east-west wiring is the top's tightest budget.
+The height is shared out from the south, in whole rows:
+
+* a strip of 37 rows (9.99 um) for the AHB subordinate, clock and reset entry and the scan ports
+* two partitions of 88.29 um with a row channel of 44 rows (11.88 um) between them
+* the band, which takes the remaining 538 rows: 145.26 um
+
+The band is much taller than the 90 um of the first estimate, because the partition is wider than
+estimated and the outline must stay 1.3:1. The top's cells take only about 14% of the free core,
+so the extra height goes to the band, where the east-west wiring is the top's tightest budget.
 
 Context store
 ~~~~~~~~~~~~~
 
 The nine ``fakeregfile_128x64`` macros stand in one row at mid-band, centred on the die, upright
-with their pins west toward the write queue. They are 6 um apart, which leaves 2 um of pin escape
-between the 2 um halos, and the gaps carry placement blockages so that no sliver of rows is left
-without taps. The row is 123.2 um long.
+with their pins west toward the write queue. Their pitch is 266 sites (14.364 um), which leaves
+gaps of 6.004 um, or 2 um of rows between the 2 um halos. Those short rows keep an endcap at each
+end, which serves as their tap. ``place_macro`` moves each macro onto the M4 tracks that its pins
+use, so the row stands at 255.456 um. It is 123.27 um long.
 
 Partitions
 ~~~~~~~~~~
 
 ``u_pe0`` and ``u_pe1`` (first pass) stand in the west column and ``u_pe2`` and ``u_pe3``
 (resume) in the east column, top row above bottom row, all upright so that their pins face north.
-The top row faces the band, and the bottom row faces the row channel.
+They are placed at exact positions, since those are already on sites and M5 tracks. The top row
+faces the band, and the bottom row faces the row channel.
+
+A bottom-row partition's configuration and test wires run in the row channel to the column
+channel, not north over the partition above. Nothing of the top needs to cross a bottom-row
+partition, so M7 over each of them is blocked and carries only the supply straps. This blockage
+goes in after the grid is built, because ``pdngen`` leaves no strap where M7 is blocked. M7 over
+the top row is left to the bottom row's data, about 650 signals for each partition.
 
 Pins
 ~~~~
@@ -204,22 +225,25 @@ Pins
      - north, east half, above ``crypto_if``
      - M5
    * - clocks and resets
-     - south, within 40 um of the column channel
+     - south, within 20 um of the die's centre line
      - M5
-   * - ``ahb_*``, ``scan_*``, ``test_mode``
-     - south
+   * - ``ahb_h*``, ``scan_*``, ``test_mode``
+     - south, within 60 um of the die's centre line
      - M5
 
-M7 carries no pins, because a third of its tracks belong to the chip.
+The south pins sit under the column channel, so their wires run north in the channel. Pins are
+placed again after the first global placement, next to their cells. M7 carries no pins, because a
+third of its tracks belong to the chip.
 
 M7 reservation
 ~~~~~~~~~~~~~~
 
 The chip's packet-buffer buses take a third of the M7 tracks. We block 32 of every 96 M7 tracks
-(2.048 um in every 6.144 um) as routing blockages, in stripes from the west edge of the core across
-the whole die. The top's M7 straps run in the free tracks between stripes, one pair in every second
-gap. The check holds the blockages to a third of the die width within one point, and each third of
-the die to a third within two points.
+in stripes over the whole die height, starting at the first M7 track inside the core. Each
+blockage is the outline of 32 wires on their tracks (2.016 um in every 6.144 um), so a wire of
+the top on the next track is legal beside it. This takes 2,336 of the 7,026 M7 tracks (33.2%),
+and between 32.8% and 33.6% in each third of the die. The check holds the share to a third
+within one point, and each third of the die within two points.
 
 Power grid
 ----------
@@ -228,9 +252,11 @@ The partition has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 u
 5.4 um pitch, and its M6 straps are its supply pins. The SRAMs' supply bars on M4 are reached by
 the M5 straps that cross them.
 
-The top has the same rails and straps in the band and the south strip, and M7 straps of 0.544 um
-at a 12.288 um pitch over the whole die, joined to the partitions' M6 pins. The vias between M6
-and M7 use a cut pitch of 0.34 by 0.08 um, because the default arrays break the deck's V6 spacing.
+The top has the same rails and straps wherever it has rows, and 37 pairs of M7 straps of
+0.544 um at a 12.288 um pitch over the whole die, in the free tracks between the reserved stripes.
+M7 is the top's highest layer. The straps are joined to the partitions' M6 pins by a macro grid
+that only connects. The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
+default arrays break the deck's V6 spacing.
 
 Scan
 ----

@@ -45,8 +45,6 @@ build/mpp_top/synth.v: $(wildcard rtl/*/*.sv)
 build/%/synth.odb: build/%/synth.v flow/scripts/synth.tcl flow/scripts/load.tcl
 	$(call openroad_stage,$*,synth,NETLIST=$< $(FLOW_ENV))
 
-# The top links on views of the placed partition.
-build/mpp_top/synth.odb: build/parse_engine/parse_engine.lef build/parse_engine/parse_engine_slow.lib
 
 # SCAN FLOPS
 build/%/scan.odb: build/%/synth.odb flow/scripts/scan_swap.tcl
@@ -60,6 +58,8 @@ build/%/floorplan.odb: build/%/scan.odb flow/scripts/floorplan.tcl flow/%/floorp
 # POWER GRID
 build/%/pdn.odb: build/%/floorplan.odb flow/scripts/pdn.tcl flow/%/pdn.tcl
 	$(call openroad_stage,$*,pdn,$(FLOW_ENV))
+
+build/mpp_top/pdn.odb: flow/mpp_top/blockages.tcl
 
 # PLACEMENT
 build/%/gplace.odb: build/%/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
@@ -79,9 +79,23 @@ build/%/reports/placed_timing_1000.rpt: build/%/placed.odb flow/scripts/report_t
 	$(call openroad_stage,$*,report_timing,PKT_PERIOD_PS=1000 REPORT=$@)
 
 # PARTITION ABSTRACT
-# The top is placed on views of the placed partition until the routed one exists.
-build/parse_engine/parse_engine.lef build/parse_engine/parse_engine_slow.lib: build/parse_engine/placed.odb flow/scripts/abstract.tcl
-	$(call openroad_stage,parse_engine,abstract,SDC_NO_DRIVER=1)
+# The top is placed on views of the placed partition until the routed views stand in build/parse_engine.
+# The views are written without the input driver, and with the test pins free so that the scan arcs stay.
+PLACED_VIEWS := build/parse_engine/placed_abstract
+PARTITION_VIEWS := $(if $(wildcard build/parse_engine/parse_engine.lef),build/parse_engine,$(PLACED_VIEWS))
+
+.PHONY: abstract-parse_engine
+abstract-parse_engine: $(PLACED_VIEWS)/parse_engine.lef $(PLACED_VIEWS)/parse_engine_slow.lib $(PLACED_VIEWS)/parse_engine_typical.lib $(PLACED_VIEWS)/parse_engine_fast.lib
+
+$(PLACED_VIEWS)/parse_engine.lef $(PLACED_VIEWS)/parse_engine_slow.lib &: build/parse_engine/placed.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/parse_engine/func.sdc
+	$(call openroad_stage,parse_engine,abstract,VIEWS=$(PLACED_VIEWS) LIB_CORNER=slow SDC_NO_DRIVER=1 SDC_TEST_FREE=1,abstract_slow)
+
+$(PLACED_VIEWS)/parse_engine_%.lib: build/parse_engine/placed.odb flow/scripts/abstract.tcl flow/scripts/load.tcl constraints/parse_engine/func.sdc
+	$(call openroad_stage,parse_engine,abstract,VIEWS=$(PLACED_VIEWS) LIB_CORNER=$* SDC_NO_DRIVER=1 SDC_TEST_FREE=1,abstract_$*)
+
+# The top links on the partition's views, so a new view rebuilds the top from its netlist.
+export PARTITION_VIEWS
+build/mpp_top/synth.odb: $(PARTITION_VIEWS)/parse_engine.lef $(PARTITION_VIEWS)/parse_engine_slow.lib
 
 # STAGE CHECKS
 # Constraints that match nothing, unconstrained endpoints, illegal macros and floating supplies
@@ -98,6 +112,25 @@ build/%/reports/gplace_ci_checks.rpt: build/%/gplace_ci.odb flow/scripts/check_g
 # LAYOUT PICTURES
 build/%/reports/placed.png: build/%/placed.odb flow/scripts/save_image.tcl
 	LEVEL=$* OUT=build/$* STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_image.tcl > build/$*/logs/save_image.log 2>&1 || { tail -30 build/$*/logs/save_image.log; exit 1; }
+
+build/%/reports/floorplan.png: build/%/pdn.odb flow/scripts/save_image.tcl
+	LEVEL=$* OUT=build/$* STAGE=pdn IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_image.tcl > build/$*/logs/save_image_floorplan.log 2>&1 || { tail -30 build/$*/logs/save_image_floorplan.log; exit 1; }
+
+# TOP
+# The band's east-west capacity is judged at global route, on the cut through the context store.
+.PHONY: band-cut-mpp_top check-floorplan-mpp_top early-mpp_top-placed
+band-cut-mpp_top: build/mpp_top/reports/band_cut.rpt
+
+build/mpp_top/reports/band_cut.rpt: build/mpp_top/placed.odb flow/mpp_top/band_cut.tcl
+	mkdir -p build/mpp_top/logs
+	LEVEL=mpp_top OUT=build/mpp_top REPORT=$@ QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS) flow/mpp_top/band_cut.tcl > build/mpp_top/logs/band_cut.log 2>&1 || { tail -30 build/mpp_top/logs/band_cut.log; rm -f $@; exit 1; }
+	grep -q 'DR-14: .*: PASS$$' $@ || { mv $@ $@.failed; cat $@.failed; exit 1; }
+
+check-floorplan-mpp_top: build/mpp_top/placed.odb
+	LEVEL=mpp_top OUT=build/mpp_top STAGE=placed openroad -exit -no_init scripts/check_floorplan.tcl
+
+early-mpp_top-placed: build/mpp_top/gplace.odb
+	$(SIGNOFF) run signoff/mpp_top.toml --early $< --out build/signoff/early_mpp_top_placed
 
 # CONTINUOUS INTEGRATION
 # CI stops at a global placement of the partition without the timing-driven passes, and takes the top from synthesis alone.

@@ -4,3 +4,4 @@ early_1,mpp_top,synth,,,,,,,early run failed on netlist parameters and two SDC i
 early_1,parse_engine,gplace_ci,,,,,,,early run failed on shift budgets and the configuration's shift driver and load
 ci_1,parse_engine,gplace_ci,,,,,,,stage check failed on macros off the site grid and tie cells without supplies; fixed
 ci_2,parse_engine,gplace_ci,,,,,,,all CI targets ran in 909 s; early-parse_engine fails until the configuration has the shift driver and load
+top_place_1,mpp_top,placed,-0.0019,-0.0024,-0.0067,not measured,not routed,9310,on the placed partition's abstract; WNS at 1.000 ns (+0.0397 at 1.0416 ns); ideal clocks; legalized from a global placement steered by the scan_en bound since fixed

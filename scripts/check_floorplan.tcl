@@ -35,7 +35,7 @@ switch $level {
     }
     mpp_top {
         set expected_layer M7
-        set utilization_range {0.0 100.0}
+        set utilization_range {}
         set chains {16 17 18 19}
     }
 }
@@ -55,6 +55,22 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {$high_pins == 0}] "$high_pins pin shapes above $expected_layer"
+
+# The top's M7 belongs to the chip's buses and the straps, so no pin is placed on it.
+if {$level eq "mpp_top"} {
+    set m7_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M7"} {
+                    incr m7_pins
+                }
+            }
+        }
+    }
+    result [expr {$m7_pins == 0}] "$m7_pins signal pin shapes on M7"
+}
 set supply_top 0
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -83,8 +99,12 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-lassign $utilization_range low high
-result [expr {$utilization >= $low && $utilization <= $high}] [format "utilization %.1f%% (cells and macros over core, %.0f to %.0f%%)" $utilization $low $high]
+if {[llength $utilization_range]} {
+    lassign $utilization_range low high
+    result [expr {$utilization >= $low && $utilization <= $high}] [format "utilization %.1f%% (cells and macros over core, %.0f to %.0f%%)" $utilization $low $high]
+} else {
+    puts [format "info  utilization %.1f%% (cells and macros over core, no target at this level)" $utilization]
+}
 
 # MACROS
 # Each macro is placed and fixed, inside the core, and no row reaches into its halo.
@@ -317,39 +337,135 @@ if {$level eq "mpp_top"} {
             set inst [$block findInst u_pe$partition]
             set ok [expr {$inst ne "NULL"}]
             if {$ok} {
-                set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-                set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-                set ok [expr {[[$inst findITerm "scan_in\[$local\]"] getNet] eq $in_net && $in_net ne "NULL" && [[$inst findITerm "scan_out\[$local\]"] getNet] eq $out_net && $out_net ne "NULL"}]
+                set partition_in [$inst findITerm "scan_in\[$local\]"]
+                lassign [far_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]] loads
+                lassign [far_loads [[$inst findITerm "scan_out\[$local\]"] getNet]] -> ports
+                set ok [expr {$partition_in in $loads && [$block findBTerm "scan_out\[$chain\]"] in $ports}]
             }
             result $ok "chain $chain runs through u_pe$partition scan_in\[$local\] and scan_out\[$local\]"
         }
     }
 }
 
-# M7 RESERVATION
-# A third of the M7 tracks go to the chip's buses, spread evenly: each third of the die width holds a third of the blockage.
 if {$level eq "mpp_top"} {
     set die [$block getDieArea]
-    set thirds {0 0 0}
-    set blocked 0
+    set core [$block getCoreArea]
+
+    # OUTLINE
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    result [expr {abs($aspect - 1.30) <= 0.005}] [format "outline %.2f x %.2f um, %.4f:1 (1.30 within 0.005)" [um [$die dx]] [um [$die dy]] $aspect]
+
+    # PARTITION GRID
+    # First pass west, resume east, the lower engine of each pair in the bottom row.
+    set partition_box [dict create]
+    foreach name {u_pe0 u_pe1 u_pe2 u_pe3} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            result 0 "$name exists"
+            continue
+        }
+        dict set partition_box $name [$inst getBBox]
+    }
+    if {[dict size $partition_box] == 4} {
+        set pe0 [dict get $partition_box u_pe0]
+        set pe1 [dict get $partition_box u_pe1]
+        set pe2 [dict get $partition_box u_pe2]
+        set pe3 [dict get $partition_box u_pe3]
+        set arranged [expr {[$pe0 xMin] == [$pe1 xMin] && [$pe2 xMin] == [$pe3 xMin] && [$pe0 yMin] == [$pe2 yMin] && [$pe1 yMin] == [$pe3 yMin] && [$pe2 xMin] > [$pe0 xMax] && [$pe0 yMin] > [$pe1 yMax]}]
+        result $arranged "u_pe0 and u_pe1 west, u_pe2 and u_pe3 east, u_pe0 and u_pe2 in the upper row"
+        foreach {label west east} [list "upper column channel" $pe0 $pe2 "lower column channel" $pe1 $pe3] {
+            set width [um [expr {[$east xMin] - [$west xMax]}]]
+            result [expr {$width > 0 && $width <= 12.0}] [format "%s %.3f um (at most 12)" $label $width]
+        }
+        foreach {label lower upper} [list "west row channel" $pe1 $pe0 "east row channel" $pe3 $pe2] {
+            set height [um [expr {[$upper yMin] - [$lower yMax]}]]
+            result [expr {$height > 0 && $height <= 12.0}] [format "%s %.3f um (at most 12)" $label $height]
+        }
+        set flush [expr {[$pe0 xMin] == [$core xMin] && [$pe2 xMax] == [$core xMax]}]
+        result $flush "partitions stand flush with the core's west and east edges"
+        set band_low [$pe0 yMax]
+    }
+
+    # CONTEXT STORE
+    # Nine register files in one row inside the band, upright with their pins west, centred on the die.
+    set regfiles {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq "fakeregfile_128x64"} {
+            lappend regfiles $macro
+        }
+    }
+    set row_low {}
+    set row_west {}
+    set row_east {}
+    set upright 1
+    foreach regfile $regfiles {
+        set box [$regfile getBBox]
+        lappend row_low [$box yMin]
+        lappend row_west [$box xMin]
+        lappend row_east [$box xMax]
+        if {[$regfile getOrient] ne "R0"} {
+            set upright 0
+        }
+    }
+    set one_row [expr {[llength $regfiles] == 9 && [llength [lsort -unique $row_low]] == 1}]
+    result $one_row "[llength $regfiles] register files in one row"
+    if {$one_row && [info exists band_low]} {
+        set west [tcl::mathfunc::min {*}$row_west]
+        set east [tcl::mathfunc::max {*}$row_east]
+        set offset [um [expr {($west + $east) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0}]]
+        result [expr {[lindex $row_low 0] > $band_low && abs($offset) <= 1.0}] [format "register file row in the band, %.3f um off the die's centre line" $offset]
+    }
+    result $upright "register files upright (R0), pins west toward the write queue"
+
+    # M7 RESERVATION
+    # A third of the M7 tracks go to the chip's buses, spread evenly. A track is taken when its centre line lies
+    # in a blockage over the whole die height, and each third of the die holds a third of the taken tracks.
+    set m7 [$tech findLayer M7]
+    set track_grid [$block findTrackGrid $m7]
+    set reserved {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne "M7"} continue
-        set blocked [expr {$blocked + [$box getDX]}]
-        for {set part 0} {$part < 3} {incr part} {
-            set left [expr {[$die xMin] + $part * [$die dx] / 3.0}]
-            set right [expr {$left + [$die dx] / 3.0}]
-            set overlap [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
-            if {$overlap > 0} {
-                lset thirds $part [expr {[lindex $thirds $part] + $overlap}]
+        if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            lappend reserved [list [$box xMin] [$box xMax]]
+        }
+    }
+    set tracks {0 0 0}
+    set taken {0 0 0}
+    foreach x [$track_grid getGridX] {
+        if {$x < [$die xMin] || $x > [$die xMax]} continue
+        set part [expr {min(2, int(3.0 * ($x - [$die xMin]) / [$die dx]))}]
+        lset tracks $part [expr {[lindex $tracks $part] + 1}]
+        foreach stripe $reserved {
+            if {$x >= [lindex $stripe 0] && $x <= [lindex $stripe 1]} {
+                lset taken $part [expr {[lindex $taken $part] + 1}]
+                break
             }
         }
     }
-    set share [expr {double($blocked) / [$die dx]}]
-    result [expr {abs($share - 1.0 / 3.0) < 0.01}] [format "M7 blockages cover %.1f%% of the die width" [expr {100 * $share}]]
+    set total_tracks [expr [join $tracks +]]
+    set total_taken [expr [join $taken +]]
+    set share [expr {double($total_taken) / $total_tracks}]
+    result [expr {abs($share - 1.0 / 3.0) < 0.01}] [format "M7 reservation takes %d of %d tracks (%.1f%%)" $total_taken $total_tracks [expr {100 * $share}]]
     foreach part {0 1 2} {
-        set local_share [expr {3.0 * [lindex $thirds $part] / [$die dx]}]
-        result [expr {abs($local_share - 1.0 / 3.0) < 0.02}] [format "M7 blockages cover %.1f%% of third %d" [expr {100 * $local_share}] $part]
+        set local_share [expr {double([lindex $taken $part]) / [lindex $tracks $part]}]
+        result [expr {abs($local_share - 1.0 / 3.0) < 0.02}] [format "M7 reservation takes %.1f%% of the tracks in third %d" [expr {100 * $local_share}] $part]
+    }
+
+    # BOTTOM ROW
+    # M7 over a bottom-row partition is blocked, so its configuration and test wires take the channels.
+    foreach name {u_pe1 u_pe3} {
+        if {![dict exists $partition_box $name]} continue
+        set box [dict get $partition_box $name]
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set blockage [$obstruction getBBox]
+            if {[[$blockage getTechLayer] getName] ne "M7"} continue
+            if {[$blockage xMin] <= [$box xMin] && [$blockage yMin] <= [$box yMin] && [$blockage xMax] >= [$box xMax] && [$blockage yMax] >= [$box yMax]} {
+                set covered 1
+            }
+        }
+        result $covered "M7 blocked over $name"
     }
 }
 

@@ -22,6 +22,10 @@ set_clock_uncertainty -hold 8 [get_clocks ahb_clk]
 if {![info exists ::env(SDC_TEST_FREE)] || !$::env(SDC_TEST_FREE)} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # scan_en and test_mode change only in test, under the 10 ns shift clock, so the flow bounds them by
+    # one shift period. Named by port, this also overrides the clock-crossing bound of their ahb_clk budget.
+    set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # DERATES

@@ -4,36 +4,58 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 
-# DIE
-# Two partitions and a 12 um channel set the width, and the die is 1.30 times as wide as it is tall.
-# The band takes what the partitions, the row channel and the 10 um south strip leave.
-set channel 12.0
-set south_strip 10.0
-set margin 1.08
-set die_width [expr {2 * $partition_width + $channel + 2 * $margin}]
-set die_height [expr {$die_width / 1.30}]
+# GRID
+# A partition's M5 pins meet the top's M5 tracks only where its origin is a whole number of M5 pitches,
+# and the core starts on a whole number of sites from the die's origin. The west margin is the first
+# multiple of both past 1.08 um, so the partitions stand flush with the core and leave no sliver for the
+# grid. In database units, so the remainders are exact.
 set row_height 0.27
-set die_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height + 2 * $margin}]
-set band_height [expr {$die_height - 2 * $margin - $south_strip - 2 * $partition_height - $channel}]
-puts [format "die %.2f x %.2f um, band %.2f um" $die_width $die_height $band_height]
+set site_width 0.054
+set margin 1.08
+set site [expr {round($site_width * $dbu)}]
+set m5_pitch [expr {round(0.048 * $dbu)}]
+set common $site
+while {$common % $m5_pitch != 0} {
+    incr common $site
+}
+set margin_x [expr {int(ceil($margin * $dbu / $common)) * $common / double($dbu)}]
+set partition_sites [expr {round($partition_width / $site_width)}]
+set channel_sites [expr {int(floor(12.0 / $site_width))}]
+while {(($partition_sites + $channel_sites) * $site) % $m5_pitch != 0} {
+    incr channel_sites -1
+}
+set column_channel [expr {$channel_sites * $site_width}]
+
+# DIE
+# Two partitions and the column channel set the width, and the die is 1.30 times as wide as it is tall.
+# The row channel and the south strip are whole rows, and the band takes the rows that remain.
+set row_channel [expr {floor(12.0 / $row_height) * $row_height}]
+set south_strip [expr {round(10.0 / $row_height) * $row_height}]
+set die_width [expr {2 * ($margin_x + $partition_width) + $column_channel}]
+set core_rows [expr {round(($die_width / 1.30 - 2 * $margin) / $row_height)}]
+set die_height [expr {$core_rows * $row_height + 2 * $margin}]
+set band_height [expr {$die_height - 2 * $margin - $south_strip - 2 * $partition_height - $row_channel}]
+puts [format "die %.3f x %.3f um (%.4f:1), channels %.3f and %.3f um, band %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $column_channel $row_channel $band_height]
 
 initialize_floorplan \
     -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+    -core_area [list $margin_x $margin [expr {$die_width - $margin_x}] [expr {$die_height - $margin}]]
 
 # M7 RESERVATION
-# The chip's packet-buffer buses take a third of the M7 tracks: 32 of every 96, in stripes across the die.
+# The chip's packet-buffer buses take 32 of every 96 M7 tracks, in stripes across the whole die.
+# Each blockage is the outline of 32 wires on their tracks, so the free tracks beside it stay legal.
 # The top's own M7 straps sit in the free tracks between stripes.
 set m7_pitch 0.064
-set reserved_width [expr {32 * $m7_pitch}]
-set reserved_pitch [expr {96 * $m7_pitch}]
+set m7_offset 0.016
+set m7_width 0.032
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
-set x $margin
-while {$x + $reserved_width <= $die_width} {
+set track [expr {$m7_offset + ceil(($margin_x - $m7_offset) / $m7_pitch) * $m7_pitch}]
+while {$track + 31 * $m7_pitch + $m7_width / 2 <= $die_width} {
     odb::dbObstruction_create $block $m7 \
-        [expr {round($x * $dbu)}] 0 \
-        [expr {round(($x + $reserved_width) * $dbu)}] [expr {round($die_height * $dbu)}]
-    set x [expr {$x + $reserved_pitch}]
+        [expr {round(($track - $m7_width / 2) * $dbu)}] 0 \
+        [expr {round(($track + 31 * $m7_pitch + $m7_width / 2) * $dbu)}] [expr {round($die_height * $dbu)}]
+    set track [expr {$track + 96 * $m7_pitch}]
 }

@@ -4,6 +4,22 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# CORNER
+# One corner a session: slow for the flow, typical and fast only for the partition's views.
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "slow"}]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+# The routed partition's views replace those of the placed partition once they exist.
+proc partition_views {} {
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+        return $::env(PARTITION_VIEWS)
+    }
+    if {[file exists build/parse_engine/parse_engine.lef] && [file exists build/parse_engine/parse_engine_slow.lib]} {
+        return build/parse_engine
+    }
+    return build/parse_engine/placed_abstract
+}
+
 # MACRO VIEWS
 switch $level {
     parse_engine {
@@ -13,20 +29,22 @@ switch $level {
     }
     mpp_top {
         set top_layer M7
-        set macro_lefs [list $platform/lef/fakeregfile_128x64.lef build/parse_engine/parse_engine.lef]
-        set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib build/parse_engine/parse_engine_slow.lib]
+        set partition_views [partition_views]
+        set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $partition_views/parse_engine.lef]
+        set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition_views/parse_engine_$corner.lib]
+        puts "partition views: $partition_views ($corner)"
     }
 }
 
 # CELL LIBRARIES
 source $platform/liberty_suppressions.tcl
-# Slow corner only, in the three flavours that synthesis used.
+# The three flavours that synthesis used
 foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
 }
 foreach lib $macro_libs {
     read_liberty $lib

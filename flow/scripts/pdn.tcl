@@ -13,6 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$level/pdn.tcl
 pdngen
 
+# Routing blockages that would cut the straps go in once the grid stands.
+if {[file exists flow/$level/blockages.tcl]} {
+    source flow/$level/blockages.tcl
+}
+
 # Every supply pin must be on its net, and each net must hold together.
 global_connect
 check_power_grid -net VDD

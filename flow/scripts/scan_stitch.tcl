@@ -163,7 +163,7 @@ switch $level {
         # Chain 19 holds the ahb_clk registers, so no chain crosses between the clocks.
         set ahb_flops {}
         foreach cell [all_registers -clock ahb_clk -cells] {
-            lappend ahb_flops [$block findInst [get_full_name $cell]]
+            lappend ahb_flops [sta::sta_to_db_inst $cell]
         }
         set ahb_flops [scan_flops $ahb_flops]
         set pkt_flops {}
