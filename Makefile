@@ -35,3 +35,17 @@ ci:
 	scripts/ci.sh
 
 -include flow/scan.mk
+-include flow/backend.mk
+
+# OWN CHECKS
+# SLVT share of each level, on its newest database.
+VT_STAGE ?= placed
+
+.PHONY: vt-share-parse_engine vt-share-mpp_top vt-share-bad
+vt-share-parse_engine vt-share-mpp_top: vt-share-%:
+	DB=build/$*/$(VT_STAGE).odb LEVEL=$* openroad -exit -no_init scripts/vt_share.tcl
+
+# Every cell swapped to SLVT must fail the check.
+vt-share-bad:
+	DB=build/parse_engine/$(VT_STAGE).odb LEVEL=parse_engine CASE=tests/cases/vt_all_slvt.tcl \
+		openroad -exit -no_init scripts/vt_share.tcl

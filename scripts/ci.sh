@@ -59,6 +59,8 @@ rm -f build/ci/partition.result
     step early_parse_engine make early-parse_engine
     step floorplan_parse_engine make check-floorplan-parse_engine
     step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+    step vt_share_parse_engine make vt-share-parse_engine VT_STAGE=gplace_ci
+    step_fails vt_share_bad_input "VT SHARE FAIL" make vt-share-bad VT_STAGE=gplace_ci
     echo "$passed $failed$failures" > build/ci/partition.result
 ) > build/ci/partition.out 2>&1 &
 partition_job=$!
