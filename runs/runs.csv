@@ -5,3 +5,6 @@ early_1,parse_engine,gplace_ci,,,,,,,early run failed on shift budgets and the c
 ci_1,parse_engine,gplace_ci,,,,,,,stage check failed on macros off the site grid and tie cells without supplies; fixed
 ci_2,parse_engine,gplace_ci,,,,,,,all CI targets ran in 909 s; early-parse_engine fails until the configuration has the shift driver and load
 top_place_1,mpp_top,placed,-0.0019,-0.0024,-0.0067,not measured,not routed,9310,on the placed partition's abstract; WNS at 1.000 ns (+0.0397 at 1.0416 ns); ideal clocks; legalized from a global placement steered by the scan_en bound since fixed
+pe_cts_1,parse_engine,cts,,,-0.0514,,not routed,,hold repair stopped at RSZ-0060 after 6518 buffers; HB delay cells barred; test pins free in setup repair
+pe_cts_2,parse_engine,cts,0.0026,0.0,0.0068,,not routed,5102,WNS at 1.000 ns slow (0.0442 at 1.0416 ns); hold at the fast corner; 3307 hold buffers
+pe_cts_2,parse_engine,grouted,-0.0170,-0.0306,0.0043,0,not routed,5116,fresh global route in the report session; 0.0002 and 0.0100 in the routing session; 0.0246 at 1.0416 ns

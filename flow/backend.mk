@@ -1,0 +1,72 @@
+# Back end of the partition: clock tree, routing, fill, GDS and the views for the top.
+PE := build/parse_engine
+BACKEND_ENV := $(FLOW_ENV)
+
+.PRECIOUS: $(PE)/cts.odb $(PE)/grouted.odb $(PE)/routed.odb $(PE)/final.odb
+.PHONY: cts-parse_engine route-parse_engine final-parse_engine gds-parse_engine views-parse_engine timing-parse_engine signoff-parse_engine
+
+cts-parse_engine: $(PE)/cts.odb $(PE)/reports/cts_timing_1000.rpt $(PE)/reports/cts_timing_1041.rpt
+route-parse_engine: $(PE)/routed.odb $(PE)/reports/grouted_timing_1000.rpt $(PE)/reports/grouted_timing_1041.rpt
+final-parse_engine: $(PE)/final.odb
+gds-parse_engine: $(PE)/final.gds
+views-parse_engine: $(PE)/views.done
+timing-parse_engine: $(PE)/reports/final_timing_1000.rpt $(PE)/reports/final_timing_1041.rpt
+
+# CLOCK TREE
+$(PE)/cts.odb: $(PE)/placed.odb flow/scripts/cts.tcl flow/scripts/corners.tcl constraints/parse_engine/func.sdc
+	$(call openroad_stage,parse_engine,cts,$(BACKEND_ENV))
+
+# GLOBAL ROUTE
+$(PE)/grouted.odb: $(PE)/cts.odb flow/scripts/global_route.tcl
+	$(call openroad_stage,parse_engine,global_route,$(BACKEND_ENV))
+
+# DETAILED ROUTE
+$(PE)/routed.odb: $(PE)/grouted.odb flow/scripts/route.tcl
+	$(call openroad_stage,parse_engine,route,$(BACKEND_ENV))
+
+# FILL AND FINAL DATABASE
+$(PE)/final.odb $(PE)/final.def $(PE)/final.v &: $(PE)/routed.odb flow/scripts/finish.tcl
+	$(call openroad_stage,parse_engine,finish,$(BACKEND_ENV))
+
+# GDS
+# KLayout finds the LEFs from the DEF's folder. The fakeram macros have no layout and stay empty cells.
+PE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
+PE_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PE_LEFS) --reference-dir $(PE)
+
+$(PE)/final.gds: $(PE)/final.def $(PE)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=parse_engine \
+		-rd in_def=$(PE)/final.def \
+		-rd in_files="$(PE_CELL_GDS)" \
+		-rd seal_file= \
+		-rd out_file=$@ \
+		-rd tech_file=$(PE)/klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PE)/logs/gds.log 2>&1 || { tail -30 $(PE)/logs/gds.log; exit 1; }
+
+# VIEWS FOR THE TOP
+# One corner a session, since with several loaded every view gets the slow clock-to-output.
+# The test pins stay free, so that the views keep their arcs for the top's shift mode.
+# The files keep the names of the placed abstract, which the top reads until it switches to these.
+$(PE)/views.done: $(PE)/final.odb flow/scripts/views.tcl constraints/parse_engine/func.sdc
+	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=slow,views_slow)
+	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=typical,views_typical)
+	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=fast,views_fast)
+	touch $@
+
+# STAGE TIMING
+# Both periods at the three corners, in the functional mode as sign-off times it
+$(PE)/reports/%_timing_1000.rpt: $(PE)/%.odb flow/scripts/report_stage.tcl
+	$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1000 CORNERS="slow typical fast" STAGE=$* REPORT=$@,report_$*_1000)
+
+$(PE)/reports/%_timing_1041.rpt: $(PE)/%.odb flow/scripts/report_stage.tcl
+	$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1041.6 CORNERS="slow typical fast" STAGE=$* REPORT=$@,report_$*_1041)
+
+# SIGNOFF
+signoff-parse_engine: $(PE)/final.odb $(PE)/final.gds $(PE)/synth.v
+	$(SIGNOFF) run signoff/parse_engine.toml -j $(FLOW_THREADS) --out build/signoff/parse_engine

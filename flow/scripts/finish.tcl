@@ -1,0 +1,20 @@
+source flow/scripts/corners.tcl
+read_stage routed
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so this check can only confirm that.
+check_antennas -report_file $out/reports/final_antennas.rpt
+
+# FILL
+# Plain fillers only, since decap cells added after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_design_area
+
+# FINAL DATABASE
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v

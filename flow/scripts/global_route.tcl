@@ -1,0 +1,50 @@
+source flow/scripts/corners.tcl
+read_stage cts
+set_wire_parasitics
+set_layers
+set_flow_dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# GLOBAL ROUTE
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $out/reports/grouted_congestion.rpt \
+    -verbose
+estimate_parasitics -global_routing
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# SETUP REPAIR
+# As after the tree, with the test pins in their functional state
+estimate_parasitics -global_routing
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# HOLD REPAIR
+unset_case_analysis $test_pins
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -setup_margin 0
+set_flow_dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+set_case_analysis 0 $test_pins
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+write_guides $out/grouted.guide
+write_db $out/grouted.odb
