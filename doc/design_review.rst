@@ -175,3 +175,37 @@ A second reading of the plan against the requirements found these cases.
      - After its reset the AHB side holds new transfers in wait states until
        a reset handshake shows that the packet side is idle.
      - ``resets``
+
+Changes since the reviews
+-------------------------
+
+These changes to the plan were made during design. They have not been
+through an independent review yet, and each is covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Reset synchronizers assert synchronously, two to three cycles after
+       the port falls.
+     - The kit's scan flop has no clear, and the raw port may reach only a
+       synchronizer's first stage.
+     - ``resets``, four-state reset check
+   * - A context is marked waiting or done when its write is accepted, and
+       every read takes a queued write of its context ahead of the macros.
+     - The store model showed stale reads without forwarding, and marking
+       at acceptance lets a context be read the cycle after.
+     - store model, ``models``
+   * - ``in_ready`` and ``out_ready`` are permissions with a stated lead,
+       and the top keeps three result entries per first-pass engine.
+     - Both sides register the partition pins.
+     - ``backpressure``, ``workload``
+   * - ``EXTRACTORS`` is 6.
+     - The accepted setting nearest the cell estimate.
+     - every run
+   * - Partition 217.67 x 88.29 um, die 449.66 x 345.87 um, band 145 um.
+     - The measured sizes at 46% and 1.3:1.
+     - floorplan check
