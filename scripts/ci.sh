@@ -58,7 +58,8 @@ rm -f build/ci/partition.result
     step place_parse_engine make place-parse_engine-ci THREADS=7
     step early_parse_engine make early-parse_engine
     step floorplan_parse_engine make check-floorplan-parse_engine
-    step_fails floorplan_bad_input "FAIL" make check-floorplan-bad
+    # The target itself inverts the check, so it succeeds only when the bad floorplan fails.
+    step floorplan_bad_input make check-floorplan-bad
     step vt_share_parse_engine make vt-share-parse_engine VT_STAGE=gplace_ci
     step_fails vt_share_bad_input "VT SHARE FAIL" make vt-share-bad VT_STAGE=gplace_ci
     echo "$passed $failed$failures" > build/ci/partition.result
