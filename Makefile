@@ -49,3 +49,13 @@ vt-share-parse_engine vt-share-mpp_top: vt-share-%:
 vt-share-bad:
 	DB=build/parse_engine/$(VT_STAGE).odb LEVEL=parse_engine CASE=tests/cases/vt_all_slvt.tcl \
 		openroad -exit -no_init scripts/vt_share.tcl
+
+# README PICTURE
+# A small picture of the newest top database, committed with the README.
+PICTURE_STAGE ?= placed
+
+.PHONY: readme-picture
+readme-picture:
+	LEVEL=mpp_top OUT=build/mpp_top STAGE=$(PICTURE_STAGE) IMAGE=build/mpp_top/reports/readme.png MICRONS_PER_PIXEL=0.75 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_image.tcl
+	cp build/mpp_top/reports/readme.png doc/layout.png

@@ -15,6 +15,9 @@ foreach net {VDD VSS} {
 
 # The default of one pixel per database unit fails to write at this size.
 set microns_per_pixel [expr {$level eq "mpp_top" ? 0.25 : 0.1}]
+if {[info exists ::env(MICRONS_PER_PIXEL)]} {
+    set microns_per_pixel $::env(MICRONS_PER_PIXEL)
+}
 save_image -resolution $microns_per_pixel $image
 
 # PLACEMENT DENSITY
