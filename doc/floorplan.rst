@@ -224,16 +224,15 @@ Pins
    * - ``crypto_*``
      - north, east half, above ``crypto_if``
      - M5
-   * - clocks and resets
-     - south, within 20 um of the die's centre line
-     - M5
-   * - ``ahb_h*``, ``scan_*``, ``test_mode``
-     - south, within 60 um of the die's centre line
+   * - ``ahb_h*``, clocks, resets, ``scan_*``, ``test_mode``
+     - south, at the foot of the column channel, 1 um in from each side
      - M5
 
-The south pins sit under the column channel, so their wires run north in the channel. Pins are
-placed again after the first global placement, next to their cells. M7 carries no pins, because a
-third of its tracks belong to the chip.
+The 147 south pins share the 9.7 um at the foot of the column channel. M7 over the bottom row is
+blocked and the lower layers belong to the partitions, so the column channel is the only way north
+from the south edge. Pins spread further along the edge sent their wires straight north into the
+blocked M7 at the first global route. Pins are placed again after the first global placement, next
+to their cells. M7 carries no pins, because a third of its tracks belong to the chip.
 
 M7 reservation
 ~~~~~~~~~~~~~~
@@ -244,6 +243,64 @@ blockage is the outline of 32 wires on their tracks (2.016 um in every 6.144 um)
 the top on the next track is legal beside it. This takes 2,336 of the 7,026 M7 tracks (33.2%),
 and between 32.8% and 33.6% in each third of the die. The check holds the share to a third
 within one point, and each third of the die within two points.
+
+Band capacity
+~~~~~~~~~~~~~
+
+The band's east-west wiring is judged at global route of the placed top, on a cut that runs north
+to south through the middle register file. It stands on the gcell boundary nearest the die's centre
+line (x = 224.58 um) and spans the band, from the top row of partitions to the core's north edge.
+A track is usable where no macro obstruction, supply strap or blockage on its layer covers it,
+widened by half a wire and one spacing. Every guide on M2, M4 or M6 that spans the cut is one wire.
+The cut must stay under 70% of its usable tracks, and the global route must end without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks
+     - blocked
+     - usable
+     - used
+     - share
+   * - M2
+     - 3,767
+     - 1,272
+     - 2,495
+     - 509
+     - 20.4%
+   * - M4
+     - 3,026
+     - 702
+     - 2,324
+     - 611
+     - 26.3%
+   * - M6
+     - 2,270
+     - 324
+     - 1,946
+     - 464
+     - 23.8%
+   * - total
+     - 9,063
+     - 2,298
+     - 6,765
+     - 1,584
+     - 23.4%
+
+These figures come from a global route with three congestion iterations. Most of the wires at the
+cut are the context store's save and read buses. The cut is far inside its limit because the band is
+145 um tall instead of the 90 um of the first estimate.
+
+The tight place is not the cut but M7 over the top row, which carries the bottom row's data to and
+from the band: about 670 nets over ``u_pe0`` and 780 over ``u_pe2``. Two rules of the global router
+set its capacity there:
+
+* The router blocks its top layer over every macro whose obstruction reaches the layer below. With
+  M7 as the top layer it saw no track over the partitions. The top's global routes therefore add M8
+  under a blockage over the whole die, which exists only in the routing session.
+* Over a macro that obstructs M6, the router halves M7 to leave room for the wide V6 via, which
+  leaves 3 tracks in each 0.57 um gcell. M7 is therefore not derated any further.
 
 Power grid
 ----------

@@ -3,19 +3,34 @@ read_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 read_constraints
 set_layers
 
+# TOP LAYER WORKAROUND
+# The global router blocks its top layer over every macro whose obstruction reaches the layer below,
+# so with M7 on top it sees no track over the partitions. It is given M8 as well, under a blockage over
+# the whole die that exists in this session only, and M7 is then free over the top row.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set m8 [[[ord::get_db] getTech] findLayer M8]
+odb::dbObstruction_create $block $m8 [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M8 0.25
+
+# M7 takes no derating. Over the partitions it carries only straight crossings, and the router already
+# halves it there to leave room for the wide V6 via, which gives 3 tracks in each 0.57 um gcell.
+set_global_routing_layer_adjustment M7 0
+
 # GLOBAL ROUTE
 # Overflow is reported here rather than stopping the session, because the cut is wanted either way.
 set report $::env(REPORT)
 file mkdir [file dirname $report]
+utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file [file rootname $report]_overflow.rpt -verbose
+set route_log [utl::teeStringEnd]
 write_guides $out/band_cut.guide
 
 # CUT LINE
 # The cut runs north to south through the middle register file, on the gcell boundary nearest the die's
 # centre line, and is counted over the band from the top row of partitions to the core's north edge.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 set gcell_grid [$block getGCellGrid]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -97,16 +112,15 @@ foreach net [$block getNets] {
 }
 
 # REPORT
+# Usage is counted against the tracks that are physically free at the cut. The router's own layer
+# derating is left out, since it is a routing margin and not a loss of tracks.
 set summary [open $report w]
 puts $summary [format "cut at x = %.3f um, band from y = %.3f to %.3f um" \
     [expr {double($cut_x) / $dbu}] [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}]]
-puts $summary [format "\n%-6s %8s %8s %8s %8s %9s %9s" layer tracks blocked usable capacity used used_pct]
+puts $summary [format "\n%-6s %8s %8s %8s %8s %9s" layer tracks blocked usable used used_pct]
 set total_tracks 0
 set total_usable 0
-set total_capacity 0
 set total_used 0
-set x_index [lsearch [$gcell_grid getGridX] $cut_x]
-set y_grid [$gcell_grid getGridY]
 foreach name {M2 M4 M6} {
     set layer [[[ord::get_db] getTech] findLayer $name]
     set spans [blocked_spans $layer]
@@ -124,25 +138,25 @@ foreach name {M2 M4 M6} {
         }
     }
     set usable [expr {$tracks - $blocked}]
-
-    # The router's own capacity at the cut, after its layer adjustment
-    set capacity 0
-    for {set y_index 0} {$y_index < [llength $y_grid]} {incr y_index} {
-        set y [lindex $y_grid $y_index]
-        if {$y < $band_low || $y >= $band_high} continue
-        incr capacity [$gcell_grid getCapacity $layer $x_index $y_index]
-    }
-
     set used [expr {[dict exists $crossings $name] ? [dict get $crossings $name] : 0}]
-    puts $summary [format "%-6s %8d %8d %8d %8d %9d %8.1f%%" $name $tracks $blocked $usable $capacity $used [expr {100.0 * $used / max(1, $usable)}]]
+    puts $summary [format "%-6s %8d %8d %8d %8d %8.1f%%" $name $tracks $blocked $usable $used [expr {100.0 * $used / max(1, $usable)}]]
     incr total_tracks $tracks
     incr total_usable $usable
-    incr total_capacity $capacity
     incr total_used $used
 }
 set share [expr {100.0 * $total_used / max(1, $total_usable)}]
-puts $summary [format "%-6s %8d %8d %8d %8d %9d %8.1f%%" total $total_tracks [expr {$total_tracks - $total_usable}] $total_usable $total_capacity $total_used $share]
-puts $summary [format "\nDR-14: %d of %d usable tracks at the cut (%.1f%%, limit 70%%): %s" $total_used $total_usable $share [expr {$share < 70.0 ? "PASS" : "FAIL"}]]
+puts $summary [format "%-6s %8d %8d %8d %8d %8.1f%%" total $total_tracks [expr {$total_tracks - $total_usable}] $total_usable $total_used $share]
+
+# OVERFLOW
+# The router's final congestion table, whose last column is the overflow of each layer
+set table [regexp -inline -- {Layer +Resource.*?\nTotal[^\n]*} $route_log]
+set overflow -1
+regexp {\nTotal +\d+ +\d+ +[\d.]+% +\d+ / +\d+ / +(\d+)} $route_log -> overflow
+puts $summary "\n[lindex $table 0]"
+
+set pass [expr {$share < 70.0 && $overflow == 0}]
+puts $summary [format "\nDR-14: %d of %d usable tracks at the cut (%.1f%%, limit 70%%), overflow %d: %s" \
+    $total_used $total_usable $share $overflow [expr {$pass ? "PASS" : "FAIL"}]]
 close $summary
 puts [exec cat $report]
 
