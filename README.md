@@ -34,6 +34,7 @@ every slack is an estimate. Nothing here is signed off yet.
 | outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_1` |
 | channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_1` |
 | M7 reservation | a third of the tracks | 2,336 of 7,026 tracks (33.2%) | `top_place_1` |
+| band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks; 4,288 overflow left after three global-route iterations | `top_band_cut_1` |
 | cells | about 27,000 per partition, 16,000 at the top | 29,526 per partition, 45,901 at the top (synthesis) | `doc/plan.rst`, Sizes |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
 | static IR drop | 1.5% per level | not run | |
@@ -63,8 +64,11 @@ Open:
 
 - The partition's detailed route, GDS, views and its first whole sign-off
   run.
-- The top's global-route congestion at the cut through the context-store
-  row (DR-14), its clock tree, routing and sign-off.
+- The top's global route still overflows (4,288 after three iterations) on
+  bottom-row buses that cross the top row on M7 and on south-strip nets.
+  The south pins were moved to the foot of the column channel, which takes
+  effect at the next floorplan. The top's clock tree, routing and sign-off
+  are not run.
 - Flat timing across the hierarchy, static IR drop, and the B0 timing ECO.
 - The top's margin at 1.000 ns after placement is only 0.5 ps, on the
   path from the crypto tag check to the ring state.
