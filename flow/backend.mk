@@ -6,8 +6,8 @@ BACKEND_ENV := $(FLOW_ENV)
 .PHONY: cts-parse_engine route-parse_engine final-parse_engine gds-parse_engine views-parse_engine timing-parse_engine signoff-parse_engine
 
 cts-parse_engine: $(PE)/cts.odb $(PE)/reports/cts_timing_1000.rpt $(PE)/reports/cts_timing_1041.rpt
-route-parse_engine: $(PE)/routed.odb $(PE)/reports/grouted_timing_1000.rpt $(PE)/reports/grouted_timing_1041.rpt
-final-parse_engine: $(PE)/final.odb
+route-parse_engine: $(PE)/routed.odb $(PE)/reports/grouted_timing_1000.rpt $(PE)/reports/grouted_timing_1041.rpt $(PE)/reports/routed_timing_1000.rpt $(PE)/reports/routed_timing_1041.rpt
+final-parse_engine: $(PE)/final.odb $(PE)/reports/final.png
 gds-parse_engine: $(PE)/final.gds
 views-parse_engine: $(PE)/views.done
 timing-parse_engine: $(PE)/reports/final_timing_1000.rpt $(PE)/reports/final_timing_1041.rpt
@@ -49,6 +49,10 @@ $(PE)/final.gds: $(PE)/final.def $(PE)/klayout.lyt
 		-rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(PE)/logs/gds.log 2>&1 || { tail -30 $(PE)/logs/gds.log; exit 1; }
 
+# PICTURE
+$(PE)/reports/final.png: $(PE)/final.odb flow/scripts/save_image.tcl
+	LEVEL=parse_engine OUT=$(PE) STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/save_image.tcl > $(PE)/logs/save_image_final.log 2>&1 || { tail -30 $(PE)/logs/save_image_final.log; exit 1; }
+
 # VIEWS FOR THE TOP
 # One corner a session, since with several loaded every view gets the slow clock-to-output.
 # The test pins stay free, so that the views keep their arcs for the top's shift mode.
@@ -60,12 +64,16 @@ $(PE)/views.done: $(PE)/final.odb flow/scripts/views.tcl constraints/parse_engin
 	touch $@
 
 # STAGE TIMING
-# Both periods at the three corners, in the functional mode as sign-off times it
+# Both periods in the functional mode, each corner in a session of its own as sign-off times it
+PE_CORNERS := slow typical fast
+
 $(PE)/reports/%_timing_1000.rpt: $(PE)/%.odb flow/scripts/report_stage.tcl
-	$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1000 CORNERS="slow typical fast" STAGE=$* REPORT=$@,report_$*_1000)
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1000 CORNERS=$(corner) STAGE=$* REPORT=$@.$(corner),report_$*_1000_$(corner)) && ) true
+	cat $(foreach corner,$(PE_CORNERS),$@.$(corner)) > $@
 
 $(PE)/reports/%_timing_1041.rpt: $(PE)/%.odb flow/scripts/report_stage.tcl
-	$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1041.6 CORNERS="slow typical fast" STAGE=$* REPORT=$@,report_$*_1041)
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,report_stage,PKT_PERIOD_PS=1041.6 CORNERS=$(corner) STAGE=$* REPORT=$@.$(corner),report_$*_1041_$(corner)) && ) true
+	cat $(foreach corner,$(PE_CORNERS),$@.$(corner)) > $@
 
 # SIGNOFF
 signoff-parse_engine: $(PE)/final.odb $(PE)/final.gds $(PE)/synth.v

@@ -10,3 +10,4 @@ pe_cts_2,parse_engine,cts,0.0026,0.0,0.0068,,not routed,5102,WNS at 1.000 ns slo
 pe_cts_2,parse_engine,grouted,-0.0170,-0.0306,0.0043,0,not routed,5116,fresh global route in the report session; 0.0002 and 0.0100 in the routing session; 0.0246 at 1.0416 ns
 top_place_2,mpp_top,placed,0.0005,0.0,-0.0067,not measured,not routed,9019,clean rebuild on the placed partition's abstract; WNS at 1.000 ns (+0.0305 at 1.0416 ns); ideal clocks; south pins at the column channel
 top_band_cut_1,mpp_top,global route,,,,4288,not routed,9019,DR-14 cut 1584 of 6765 usable tracks (23.4%); overflow after 3 congestion iterations; 50-iteration run not finished
+pe_route_1,parse_engine,droute pass 3 (unfinished),,,,0,2983 after pass 2,,session ended in the fourth pass; 16575 / 3336 / 2983 markers after passes 0 to 2, 14 of 3336 near the SRAM pin edges

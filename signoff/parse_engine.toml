@@ -18,6 +18,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# The bench drives the partition inside the top, which holds the context store.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/parse_engine/func.sdc"]
@@ -48,3 +53,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_last", "in_state[13]", "in_state[14]", "in_state[15]", "in_state[16]", "in_state[17]", "in_state[18]", "in_state[19]", "in_state[21]", "in_state[22]", "in_state[23]"]
+reason = "the engine takes the header's end from in_len, and of the state word it reads only the start state, lookahead offset, trailer flag and next header"

@@ -18,7 +18,7 @@ switch $stage {
     default {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        set spef $out/reports/${stage}.spef
+        set spef $::env(REPORT).spef
         write_spef $spef
         foreach corner $corners {
             read_spef -corner $corner $spef

@@ -7,6 +7,7 @@ set_layers
 detailed_route \
     -output_drc $out/reports/routed_drc.rpt \
     -output_maze $out/logs/routed_maze.log \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 if {![design_is_routed]} {
