@@ -81,13 +81,13 @@ the expected vectors hold for any extractor count from 6 to 12.
    * - 52
      - IPv6 hop-by-hop options
      - 8-bit field times 8 plus 8
-     - next header, 253 to the lookahead probe
-   * - 56
+     - next header, 253 to the lookahead probe (rule 2)
+   * - 184
      - probe selector
      - 0
      - first byte: 1, 15, 16 or 31 is the probe's lookahead offset, no
        default rule
-   * - 60
+   * - 188
      - lookahead probe
      - 0
      - the field at that offset equal to 0x5A3C ends the pass, else no rule
@@ -103,7 +103,7 @@ the expected vectors hold for any extractor count from 6 to 12.
    * - 36
      - VXLAN
      - 8
-     - I flag: save to state 5, else end
+     - I flag: save to state 5 on rule 3, else end
    * - 40
      - ESP
      - 8
@@ -119,8 +119,14 @@ the expected vectors hold for any extractor count from 6 to 12.
 
 The IPv6 addresses fill containers 9 to 24 over states 16, 20 to 23 and 24
 to 27. State 48 has two commands on container 31, so the later one must win.
-State 60 copies window bytes 31 and 32 into container 31, so both its
+State 188 copies window bytes 31 and 32 into container 31, so both its
 lookahead at offset 31 and its extract reach the byte past the first 32.
+The probe states sit above 127, so that every rule of the selector, and
+rule 2 of the options header, leads to a state number with bit 7 set.
+
+The ``table_update`` run also points ``START`` at other states of the same
+graph, and at state 192, whose extract row it rewrites. That state is
+programmed into engine 0 only, and only for that phase.
 
 Reference model
 ---------------
@@ -228,28 +234,44 @@ Test plan
      - DR-12, DR-18
    * - ``esp``
      - ESP in transport mode with inner TCP source port 0x4A10, tunnel mode,
-       ESP behind UDP 4500, an unknown next header, then ESP under
-       back-pressure.
-     - Inner TCP containers from the trailer's next header.
+       ESP behind UDP 4500, an unknown next header. Next headers one bit
+       away from each dispatched value, with engine 2 alone and its first
+       two header buffers held by returns that run to the loop limit. Then
+       ESP under back-pressure.
+     - Inner TCP containers from the trailer's next header. Every bit of
+       the next header is compared, from the third header buffer too.
      - DR-05
    * - ``ipv6``
      - IPv6 with TCP, UDP, hop-by-hop options and no transport header, then
-       random IPv6 packets and runts. Lookahead probes at offsets 1, 15, 16
-       and 31, matching and with one bit off, in first passes and in VXLAN
-       and ESP returns, then 120 back to back to fill every header buffer.
-     - Addresses in containers 9 to 24, every branch. The lookahead field
-       and a two-byte extract at every probed offset.
-     - DR-07
+       random IPv6 packets and runts. IPv6 behind 0 to 10 VLAN tags.
+       Lookahead probes at offsets 1, 15, 16 and 31, matching and with one
+       bit off, in first passes and in VXLAN and ESP returns, then 120 back
+       to back to fill every header buffer. The same probes behind an
+       options header of one unit, at offset 70 of a 96-byte header.
+     - Addresses in containers 9 to 24, every branch, from windows at
+       offsets up to 62. The lookahead field and a two-byte extract at every
+       probed offset. A window past the header's end neither stalls nor
+       takes the missing bytes.
+     - DR-07, DR-12
    * - ``table_update``
      - Accesses to unused and read-only addresses, an engine word through
        address bit 18, address phases while the bus holds ``hready`` low.
        Then staging writes and commits of the IPv4 state on both first-pass
        engines under full traffic. Idle cycles keep ``hsel`` high with a
-       write to ``CTRL`` on the address lines.
+       write to ``CTRL`` on the address lines. Then ``START`` at IPv4, at
+       IPv6 and at the lookahead probe with offsets 1 and 31, each with
+       packets that begin at that header, back to back and of lengths 0,
+       31, 32, 33, 64 and 96. Then 64 extract rows committed in turn to
+       state 192 with ``START`` there, two packets each, the second the
+       first with every bit inverted.
      - Address map rules. Vectors before the commits match the old graph,
        vectors of packets that arrive after them the new one, and every
        vector one of the two. ``LOAD`` reads back the new and the old rows.
-     - DR-11, commit outcome, Address map
+       The start state's lookahead offset, a first transition that waits
+       for byte 32, and a byte 32 past the header's end. Every extract
+       command writes every bit of every container, and of two commands on
+       one container the higher-numbered wins.
+     - DR-08, DR-11, commit outcome, Address map
    * - ``backpressure``
      - ``CTRL`` with no first-pass engine, with no resume engine, and with
        one engine of each pass. ``vec_out_ready`` low until all 128 contexts
@@ -342,14 +364,16 @@ above and these entries, each with ``+period_ns`` added last:
    +test=esp +seed=5             +test=random +seed=11
    +test=ipv6 +seed=6            +test=random +seed=12
 
-Together they take about 11 s of Verilator time on RTL.
+Together they take about 15 s of Verilator time on RTL.
 
 Coverage and mutants
 --------------------
 
 Coverage and mutants are measured by the sign-off command on these runs.
 On the RTL of commit ``e2be0b2`` the runs reach 99.8% of lines and 99.0% of
-branches, and catch 29 of 30 drawn mutants and 18 of 20 in control logic.
+branches. With the tests added for the partition's draw (below), they catch
+30 of 30 of the top's drawn mutants and 18 of 20 in control logic. Coverage
+was not measured again after those tests were added.
 
 Two survivors are left, and we found no test that can show them at the
 ports:
@@ -365,3 +389,43 @@ ports:
 One more mutant (the extract table's ``ce_in`` stuck at 1) is set aside by
 the command as an idle RAM pin when its proof ends in time, and counts as a
 survivor when the machine is loaded and the proof runs out of time.
+
+The partition's own draw puts its mutants in every copy of ``parse_engine``
+and runs the same bench. It caught 22 of 30 and 19 of 20 in control logic
+before the tests below were added, and now catches 29 of 30 and 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour that went unchecked
+     - Test now
+   * - A window that passes the end of a header whose length is a multiple
+       of 32 must neither stall nor wait for a beat that is never sent
+     - Probes at offset 70 of a 96-byte header (``ipv6``), probes of 32
+       bytes with ``START`` at the probe (``table_update``)
+   * - Every command writes every bit of every container
+     - Extract sweep (``table_update``)
+   * - Lookahead offset of the start state with bit 3 clear
+     - ``START`` at IPv6 and at the probe with offset 1
+   * - Rule 2 leading to a state above 127
+     - Probe states at 184 and 188
+   * - Window bytes 28 to 32 seen from offsets 59 to 63
+     - IPv6 behind up to ten VLAN tags (``ipv6``)
+   * - Trailer flag of a save on rule 3
+     - VXLAN saves on its rule 3, in every run
+   * - ESP next header held in the third header buffer of a resume engine
+     - Next headers one bit off each dispatched value (``esp``)
+   * - Beat counts of one header buffer while another is parsed
+     - ``START`` at the probe with offset 31, back to back
+
+One survivor is left in the partition's draw, and we found no test that
+shows it at the ports:
+
+- ``load`` stuck at 0 in the engine's response makes a ``LOAD`` answer in
+  the cycle of its table read as well as in the cycle after, when the
+  staging registers take the rows. The top completes the transfer on the
+  first answer and ignores the second. The staging registers are loaded
+  one packet cycle later, long before the next access can reach the engine
+  through the handshake, so the only effect at the ports is a ``LOAD`` that
+  may end one ``ahb_clk`` cycle sooner. The specification does not fix the
+  number of wait states, so no check can rest on it.

@@ -980,6 +980,8 @@ module mpp_tb;
     packet      item;
     pass_result first;
     pass_result second;
+    bit [7:0]   dispatched [4] = '{8'd6, 8'd17, 8'd4, 8'd41};
+    bit [7:0]   frame [$];
 
     // Transport mode with an inner port that looks like IPv4
     item = make.esp_transport(16'h4A10, 64);
@@ -1006,6 +1008,29 @@ module mpp_tb;
       endcase
     end
     drain("ESP mix");
+
+    // Next headers one bit away from each value that the dispatch state
+    // takes. Engine 2 resumes alone, and two returns that run to the loop
+    // limit hold its first two header buffers, so each ESP return lands in
+    // the third.
+    u_ahb.write(CTRL, 32'h7);
+    frame = {};
+    make.ethernet(frame, 16'h0800);
+    make.ipv4(frame, 8'd17, 5);
+    make.udp(frame, PORT_ECHO);
+    foreach (dispatched[v]) begin
+      for (int b = 0; b < 8; b++) begin
+        send(make.vxlan_carrying(frame));
+        send(make.vxlan_carrying(frame));
+        pkt_cycles(16);
+        item = make.esp_transport(make.random.word(), make.random.range(40, 96));
+        item.next_header = dispatched[v] ^ (8'h01 << b);
+        send(item);
+        drain("ESP next header one bit off");
+      end
+    end
+    u_ahb.write(CTRL, 32'hF);
+
     u_crypto.latency = 40;
     u_crypto.latency_spread = 60;
     u_crypto.beat_gap_percent = 20;
@@ -1051,6 +1076,16 @@ module mpp_tb;
       endcase
     end
     drain("lookahead probes back to back");
+
+    // Behind an options header of one unit the probe sits at offset 70, so
+    // its window runs 6 bytes past a 96-byte header
+    foreach (offsets[i]) begin
+      for (int hit = 1; hit >= 0; hit--) begin
+        send(make.probe_packet(offsets[i], hit[0], 1));
+        send(make.probe_tunnel(offsets[i], hit[0], 1));
+      end
+    end
+    drain("lookahead probes past the header end");
   endtask
 
   // IPV6
@@ -1070,6 +1105,10 @@ module mpp_tb;
     end
     u_sink.ready_percent = 75;
     drain("IPv6 mix");
+
+    // Up to ten VLAN tags move the address states to window offsets up to 62
+    for (int i = 0; i < 66; i++) send(make.stacked_ipv6(i % 11, 96));
+    drain("IPv6 behind VLAN stacks");
     lookahead_probes();
     check_registers("after IPv6");
   endtask
@@ -1156,6 +1195,83 @@ module mpp_tb;
     u_ahb.read(engine_word(0, 6), data);
     if (data != 0) fail("engine word 6 does not read as zero");
     check_registers("after the table update");
+
+    moved_start();
+    extract_sweep();
+    check_registers("after START moves");
+  endtask
+
+  // START MOVES
+  // Write START with nothing in flight, and parse by the same graph from
+  // the new start state
+  task automatic point_start(tables source);
+    drain("before a START write");
+    u_ahb.write(START, {19'd0, source.start_lookahead, source.start_state});
+    sb.first_tables[0] = source;
+  endtask
+
+  function automatic tables started_at(bit [7:0] state, bit [4:0] lookahead);
+    tables moved = sb.first_tables[0].copy();
+    moved.start_state = state;
+    moved.start_lookahead = lookahead;
+    return moved;
+  endfunction
+
+  // Packets that begin at the network header, then packets that begin with
+  // the probed field, whose first transition reaches byte 32
+  task automatic moved_start();
+    tables    home = sb.first_tables[0];
+    int       lengths [6] = '{32, 33, 64, 96, 31, 0};
+    bit [4:0] probed [2] = '{5'd1, 5'd31};
+
+    point_start(started_at(IPV4, LOOK_IPV4));
+    for (int i = 0; i < 60; i++) begin
+      case (i % 4)
+        0:       send(make.strip(make.plain_tcp(make.random.range(5, 7), 5, 96), 14));
+        1:       send(make.strip(make.plain_udp(make.plain_port(), 96), 14));
+        2:       send(make.strip(make.tunnel(78, make.random.chance(50)), 14));
+        default: send(make.strip(make.esp_transport(make.random.word(), 64), 18));
+      endcase
+    end
+
+    point_start(started_at(IPV6_FIRST, LOOK_IPV6));
+    for (int i = 0; i < 60; i++) send(make.strip(make.ipv6_packet(i % 4, make.random.range(60, 140)), 14));
+
+    foreach (probed[p]) begin
+      point_start(started_at(PROBE, probed[p]));
+      for (int i = 0; i < 90; i++) begin
+        int length = i < 12 ? lengths[i % 6] : (make.random.chance(75) ? 96 : make.random.range(0, 96));
+        send(make.probe_raw(probed[p], make.random.chance(70), length));
+      end
+    end
+
+    point_start(home);
+  endtask
+
+  // Every extract command into every container, from engine 0 alone
+  task automatic extract_sweep();
+    tables home = sb.first_tables[0];
+    tables sweep = build_sweep(home);
+    packet item;
+
+    u_ahb.write(CTRL, 32'hD);
+    stage_state(0, sweep, SWEEP);
+    u_ahb.write(engine_word(0, WORD_COMMIT), {22'd0, 2'b11, SWEEP});
+    point_start(sweep);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int j = 0; j < 32; j++) begin
+        bit [255:0] row = sweep_row(j, pattern);
+        drain("extract sweep row");
+        for (int w = 0; w < 3; w++) stage(0, WORD_EXTRACT + w, row[32*w +: 32]);
+        u_ahb.write(engine_word(0, WORD_COMMIT), {22'd0, 2'b10, SWEEP});
+        sweep.extract_row[SWEEP[7:2]] = row;
+        item = make.random_bytes(96);
+        send(item);
+        send(make.inverted(item));
+      end
+    end
+    point_start(home);
+    u_ahb.write(CTRL, 32'hF);
   endtask
 
   // BACK-PRESSURE

@@ -374,11 +374,11 @@ package packet_factory;
     // Lookahead probe behind an IPv6 options header. The selector byte names
     // the lookahead offset of the probed field, which holds PROBE_VALUE, or
     // that value with one bit inverted.
-    function void probe(ref bit [7:0] data [$], input int lookahead, input bit hit);
+    function void probe(ref bit [7:0] data [$], input int lookahead, input bit hit, input int units = 0);
       int        start;
       bit [15:0] value = hit ? PROBE_VALUE : PROBE_VALUE ^ (16'h0001 << random.below(16));
       ipv6(data, 8'd0);
-      ipv6_options(data, NEXT_PROBE, 0);
+      ipv6_options(data, NEXT_PROBE, units);
       start = data.size();
       data.push_back(8'(lookahead));
       put_random(data, 33);
@@ -386,17 +386,17 @@ package packet_factory;
       data[start + lookahead + 1] = value[7:0];
     endfunction
 
-    function packet probe_packet(int lookahead, bit hit);
+    function packet probe_packet(int lookahead, bit hit, int units = 0);
       packet item = new("probe");
       ethernet(item.bytes, 16'h86DD);
-      probe(item.bytes, lookahead, hit);
+      probe(item.bytes, lookahead, hit, units);
       return finish(item, random.range(96, 128));
     endfunction
 
-    function packet probe_tunnel(int lookahead, bit hit);
+    function packet probe_tunnel(int lookahead, bit hit, int units = 0);
       bit [7:0] frame [$];
       ethernet(frame, 16'h86DD);
-      probe(frame, lookahead, hit);
+      probe(frame, lookahead, hit, units);
       trim(frame, 96);
       return vxlan_carrying(frame);
     endfunction
@@ -406,6 +406,52 @@ package packet_factory;
       probe(payload, lookahead, hit);
       trim(payload, random.range(82, 96));
       return esp_carrying(8'h29, payload);
+    endfunction
+
+    // The probed field at the start of the header, for START at the probe
+    function packet probe_raw(int lookahead, bit hit, int length);
+      packet     item = new("probe_raw");
+      bit [15:0] value = hit ? PROBE_VALUE : PROBE_VALUE ^ (16'h0001 << random.below(16));
+      put_random(item.bytes, 34 + lookahead);
+      item.bytes[lookahead] = value[15:8];
+      item.bytes[lookahead + 1] = value[7:0];
+      trim(item.bytes, length);
+      return item;
+    endfunction
+
+    // IPv6 behind a stack of VLAN tags
+    function packet stacked_ipv6(int tags, int total);
+      packet item = new("vlan_ipv6");
+      ethernet(item.bytes, tags == 0 ? 16'h86DD : (random.chance(50) ? 16'h88A8 : 16'h8100));
+      for (int t = 0; t < tags; t++) vlan(item.bytes, t == tags - 1 ? 16'h86DD : 16'h8100);
+      case (random.below(3))
+        0:       ipv6(item.bytes, 8'd6);
+        1:       ipv6(item.bytes, 8'd17);
+        default: ipv6(item.bytes, 8'd59);
+      endcase
+      return finish(item, total);
+    endfunction
+
+    // Random bytes, and the same packet with every bit inverted
+    function packet random_bytes(int length);
+      packet item = new("random");
+      put_random(item.bytes, length);
+      return item;
+    endfunction
+
+    function packet inverted(packet item);
+      packet other = new({item.kind, "_inverted"});
+      foreach (item.bytes[i]) other.bytes.push_back(~item.bytes[i]);
+      return other;
+    endfunction
+
+    // A packet that starts at its network header, for START past Ethernet
+    function packet strip(packet item, int count);
+      packet short_item = new({item.kind, "_stripped"});
+      for (int i = count; i < item.bytes.size(); i++) short_item.bytes.push_back(item.bytes[i]);
+      short_item.inner = item.inner;
+      short_item.next_header = item.next_header;
+      return short_item;
     endfunction
 
     // Cut a packet to a length

@@ -18,8 +18,9 @@ package parse_graph;
   localparam bit [7:0] DISPATCH     = 8'd44;
   localparam bit [7:0] LOOP         = 8'd48;
   localparam bit [7:0] IPV6_OPTIONS = 8'd52;
-  localparam bit [7:0] PROBE_SELECT = 8'd56;
-  localparam bit [7:0] PROBE        = 8'd60;
+  localparam bit [7:0] PROBE_SELECT = 8'd184;
+  localparam bit [7:0] PROBE        = 8'd188;
+  localparam bit [7:0] SWEEP        = 8'd192;  // reached only while START points at it
 
   // IPv6 branches carried in the state number
   localparam int BRANCH_TCP     = 0;
@@ -193,10 +194,11 @@ package parse_graph;
               rules(rule(PORT_VXLAN, 16'hFFFF), rule(PORT_ECHO, 16'hFFFF), rule(PORT_NATT, 16'hFFFF), any),
               results(go(VXLAN, 5'd0), go(LOOP, 5'd0), go(ESP, 5'd0), stop()));
 
-    // VXLAN, saved when the I flag is set
+    // VXLAN, saved when the I flag is set. The save sits on the catch-all rule 3.
     set_class(VXLAN, fixed_length(8), '{take(4, 31), take_byte(6, 30)});
-    set_state(VXLAN, rules(rule(16'h0800, 16'h0800), any, any, any),
-              results(save(ETH_INNER, LOOK_ETHERTYPE, 1'b0), stop(), stop(), stop()));
+    set_state(VXLAN,
+              rules(rule(16'h0000, 16'h0800), rule(16'h0000, 16'h0800), rule(16'h0000, 16'h0800), any),
+              results(stop(), stop(), stop(), save(ETH_INNER, LOOK_ETHERTYPE, 1'b0)));
 
     // ESP, saved with the next header from the trailer
     set_class(ESP, fixed_length(8), '{take(0, 29), take(2, 31), take(6, 30)});
@@ -229,6 +231,41 @@ package parse_graph;
                 rule(16'h0000, 16'h0000)),
               results(go(UDP, LOOK_PORT), go(TCP, 5'd0), go(ESP, 5'd0), stop()));
     return graph;
+  endfunction
+
+  // Extract sweep. Pattern 0 sends command i of row j to container j + 6i,
+  // so that over the 32 rows every command writes every container alone.
+  // Pattern 1 puts commands 2m and 2m + 1 on one container, with some
+  // one-byte fields.
+  function automatic bit [255:0] sweep_row(int j, int pattern);
+    bit [255:0] row = '0;
+    for (int i = 0; i < 6; i++) begin
+      int source = (j + 5 * i) % 32;
+      if (pattern == 0) begin
+        row[16*i +: 16] = take(source, (j + 6 * i) % 32);
+      end else begin
+        source = (3 * j + 7 * i) % 32;
+        if ((i + j) % 4 == 3) row[16*i +: 16] = take_byte(source, (j + 11 * (i / 2)) % 32);
+        else row[16*i +: 16] = take(source, (j + 11 * (i / 2)) % 32);
+      end
+    end
+    row[207:192] = fixed_length(0);
+    return row;
+  endfunction
+
+  function automatic void any_rules(tables target, bit [7:0] state);
+    bit [31:0] any = rule(16'h0000, 16'h0000);
+    target.match_row[state] = rules(any, any, any, any);
+    target.next_row[state] = results(stop(), stop(), stop(), stop());
+  endfunction
+
+  function automatic tables build_sweep(tables source);
+    tables sweep = source.copy();
+    any_rules(sweep, SWEEP);
+    sweep.extract_row[SWEEP[7:2]] = sweep_row(0, 0);
+    sweep.start_state = SWEEP;
+    sweep.start_lookahead = 5'd0;
+    return sweep;
   endfunction
 
   // States in programming order, with their classes
