@@ -42,7 +42,7 @@ every slack is an estimate. Nothing here is signed off yet.
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
 | static IR drop | 1.5% per level | not run | |
 | scan | full scan, 20 chains | 20 chains, 35,425 flops shift cleanly (placed databases) | `doc/scan.rst` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.0%; at the top 29 of 30 and 18 of 20, in the partition 22 of 30 and 19 of 20 | `doc/verification.rst` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.0%; at the top 30 of 30 and 18 of 20, in the partition 29 of 30 and 20 of 20 | `doc/verification.rst` |
 
 ## Status
 
@@ -74,8 +74,8 @@ Open:
   about 3,000 markers remained after three passes of 24 to 30 minutes,
   mostly M2 spacing and end-of-line over the cell area (`pe_route_1`).
   GDS, views and the partition's whole sign-off run wait on it.
-- Mutants drawn inside the partition: 22 of 30 caught, listed in
-  `signoff/pending`.
+- The locked planned cell counts are twice the specification's estimates,
+  listed in `signoff/pending`.
 - Flat timing across the hierarchy, static IR drop, and the B0 timing ECO.
 - The top's margin at 1.000 ns after placement is only 0.5 ps, on the
   path from the crypto tag check to the ring state.
