@@ -83,3 +83,10 @@ The run with the full 50 congestion iterations was still going when this record 
 about one iteration a minute, so whether the overflow reaches zero is not known here. The congestion
 map was not drawn, because the router's heat map is only filled in a session with the GUI. The cause
 was found from the router's congestion report instead.
+
+A second run with 50 congestion iterations, on the same placement, reached
+iteration 35 in about 70 minutes without an overflow report and was stopped
+there, so the question is still open. The router slows as it iterates
+(about two minutes an iteration past the thirtieth), so the next attempt
+should change the crossing nets' layers or the pin order rather than wait
+on more iterations.
