@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_stage routed
+read_stage eco
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so this check can only confirm that.

@@ -83,9 +83,12 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # WORST PATHS
+# Setup at the slow corner and hold at the fast one, or at the one corner that the session loaded
 close $summary
-report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report.paths
-report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $report.paths
+set max_scene [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+set min_scene [expr {"fast" in $corners ? "fast" : [lindex $corners 0]}]
+report_checks -path_delay max -scenes $max_scene -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes $min_scene -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes $max_scene -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report.paths
+report_checks -path_delay min -scenes $min_scene -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $report.paths
 puts [exec cat $report]

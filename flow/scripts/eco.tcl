@@ -1,0 +1,238 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Mends what routing leaves by swapping cells between the kit's threshold-voltage flavours, which
+# share one footprint and one set of pin shapes: no cell moves and no wire changes, so the routing
+# stays as it was signed off for DRC and LVS, and only the GDS is written again. It mends clock pins
+# over the slew limit at the typical corner (a faster leaf driver) and hold at the fast corner (slower
+# cells on the short path, as long as no setup path through them falls below zero or below where it
+# stood). Every corner is read from the routed layout's own extraction, one SPEF for each corner.
+# A repair that would need new cells (hold buffers) needs a routing round, which this stage does not do.
+#
+# This session only decides: it writes the changes to eco_changes.tcl, and eco_apply.tcl makes them on
+# the routed database as it was read, in a session of its own. A database written after the extraction
+# here came out with its wires rewritten (its DEF had a quarter of the wire lines, and nine M2 shapes
+# at scan flops went missing from the GDS, which sign-off's lvs found).
+source flow/scripts/corners.tcl
+read_stage routed
+set_layers
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# Hold margin: flat timing at the top reads hold inside a partition a few picoseconds worse than the
+# partition alone, so the margin covers that at both levels.
+set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+# Sign-off's clock slew limit is 60 ps at the typical corner; the ECO aims under it.
+set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 56}]
+
+set changes {}
+# Masters of the cells that the ECO swaps, as they were read
+set original_master [dict create]
+proc swap_master {inst master} {
+    global original_master
+    set name [$inst getName]
+    if {![dict exists $original_master $name]} {
+        dict set original_master $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# NAMES
+# Databases stitched before fcec7e2 named each scan_out gate after its port (scan_out[N]_gate), and
+# the bracket in an instance name breaks the match of its pins in a SPEF. The stitch names them
+# scan_out_gate_N since; here the old names are mended in place.
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_out\[([0-9]+)\]_gate$} [$inst getName] -> chain]} {
+        set old [$inst getName]
+        $inst rename scan_out_gate_$chain
+        lappend changes [list eco_rename $old [$inst getName]]
+        puts "renamed $old to [$inst getName]"
+    }
+}
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+proc extract_all {name} {
+    global platform out corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/$name.spef
+    }
+}
+
+# Setup is read with the test pins in their functional state, as the flow repairs it; hold with them
+# free, so that the shift paths count too.
+proc report_eco {label} {
+    global corners
+    set test_pins [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $test_pins
+    set setup {}
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        dict set setup $corner [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max]]
+    }
+    unset_case_analysis $test_pins
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        puts [format "%-12s %-8s setup %8.1f ps  tns %9.1f ps  hold %8.1f ps  hold tns %9.1f ps" $label $corner \
+            [expr {[lindex [dict get $setup $corner] 0] * 1e12}] \
+            [expr {[lindex [dict get $setup $corner] 1] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+# Worst slew at a pin, in ps, at one corner
+proc pin_slew_ps {pin corner} {
+    set scenes [list [sta::find_scene $corner]]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set value [$vertex slew_scenes_string $edge $scenes max 0 3]
+            if {$value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+extract_all eco_before
+set ::clock_tree_built 1
+read_constraints
+report_eco before
+
+# CLOCK SLEW
+# Each clock net that drives a register or SRAM clock pin over the target at the typical corner gets
+# its driver one size up.
+# The same cell one flavour faster, and one flavour slower
+proc flavour_master {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        return ""
+    }
+    set order {R L SL}
+    set index [expr {[lsearch -exact $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $stem[lindex $order $index]
+}
+set resized 0
+set worst_by_net [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} continue
+    set slew [pin_slew_ps $pin typical]
+    set name [$net getName]
+    if {![dict exists $worst_by_net $name] || $slew > [lindex [dict get $worst_by_net $name] 1]} {
+        dict set worst_by_net $name [list $net $slew [get_full_name $pin]]
+    }
+}
+dict for {name entry} $worst_by_net {
+    lassign $entry net worst worst_pin
+    if {$worst <= $clock_slew_target_ps} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set bigger [flavour_master $master 1]
+    if {$bigger eq ""} {
+        puts "clock net $name: [format %.1f $worst] ps at $worst_pin, driver $master has no faster flavour"
+        continue
+    }
+    swap_master $inst $bigger
+    incr resized
+    puts "clock net $name: [format %.1f $worst] ps at $worst_pin, [$inst getName] $master to $bigger"
+}
+puts "clock drivers resized: $resized"
+
+# HOLD
+# For each endpoint under the margin at the fast corner, the cells of its data path are tried one
+# flavour slower, nearest the endpoint first; a swap stays if the endpoint's hold slack rose and no
+# setup path through the cell fell below zero or below where it stood.
+proc data_path_drivers {path_end} {
+    set drivers {}
+    set pins [[$path_end path] pins]
+    foreach pin [lrange $pins 1 end] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} break
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+            break
+        }
+        if {[$pin is_driver]} {
+            lappend drivers [list $inst $pin]
+        }
+    }
+    return $drivers
+}
+
+set hold_swaps 0
+set slow_scene [sta::find_scene slow]
+for {set round 1} {$round <= 3} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$hold_margin_ps}] -group_path_count 500 -endpoint_path_count 1]
+    puts "hold round $round: [llength $path_ends] endpoints under $hold_margin_ps ps at the fast corner"
+    if {[llength $path_ends] == 0} break
+    # Paths are read before any swap, which retimes the design.
+    set work {}
+    foreach path_end $path_ends {
+        lappend work [list [$path_end pin] [data_path_drivers $path_end]]
+    }
+    set swapped_round 0
+    foreach item $work {
+        lassign $item endpoint drivers
+        set endpoint_name [get_full_name $endpoint]
+        foreach driver $drivers {
+            lassign $driver inst out_pin
+            set master [[$inst getMaster] getName]
+            set slower [flavour_master $master -1]
+            if {$slower eq ""} continue
+            set hold_before [get_property $endpoint slack_min]
+            set through_before [get_property $out_pin slack_max]
+            swap_master $inst $slower
+            set hold_after [get_property $endpoint slack_min]
+            set through_after [get_property $out_pin slack_max]
+            if {$hold_after <= $hold_before || ($through_after < 0 && $through_after < $through_before)} {
+                swap_master $inst $master
+                continue
+            }
+            incr hold_swaps
+            incr swapped_round
+            puts "hold: [$inst getName] $master to $slower, $endpoint_name from $hold_before to $hold_after"
+            if {$hold_after >= $hold_margin_ps} break
+        }
+    }
+    if {$swapped_round == 0} break
+}
+puts "hold swaps: $hold_swaps"
+
+# RESULT
+# The wires are unchanged, so the extraction stands.
+report_eco after
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_clock_slew [tcl::mathfunc::max $worst_clock_slew [pin_slew_ps $pin typical]]
+}
+puts [format "worst clock pin slew at the typical corner: %.1f ps" $worst_clock_slew]
+report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format end
+report_design_area
+file delete $out/eco_before.spef
+if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
+    puts "hold is still missed at the fast corner after the swaps: a routing round with hold buffers is needed"
+}
+
+# CHANGES
+dict for {name master} $original_master {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+        lappend changes [list eco_swap $name $master $now]
+    }
+}
+set file [open $out/eco_changes.tcl w]
+puts $file "# Written by flow/scripts/eco.tcl: the ECO's changes to the routed database, applied by eco_apply.tcl"
+foreach change $changes {
+    puts $file $change
+}
+close $file
+puts "ECO changes: [llength $changes], in $out/eco_changes.tcl"
