@@ -2,7 +2,7 @@
 PE := build/parse_engine
 BACKEND_ENV := $(FLOW_ENV)
 
-.PRECIOUS: $(PE)/cts.odb $(PE)/grouted.odb $(PE)/routed.odb $(PE)/final.odb
+.PRECIOUS: $(PE)/cts.odb $(PE)/grouted.odb $(PE)/routed.odb $(PE)/eco.odb $(PE)/final.odb
 .PHONY: cts-parse_engine route-parse_engine final-parse_engine gds-parse_engine views-parse_engine timing-parse_engine signoff-parse_engine
 
 cts-parse_engine: $(PE)/cts.odb $(PE)/reports/cts_timing_1000.rpt $(PE)/reports/cts_timing_1041.rpt
@@ -24,8 +24,15 @@ $(PE)/grouted.odb: $(PE)/cts.odb flow/scripts/global_route.tcl
 $(PE)/routed.odb: $(PE)/grouted.odb flow/scripts/route.tcl
 	$(call openroad_stage,parse_engine,route,$(BACKEND_ENV))
 
+# TIMING ECO
+# Clock slew at the typical corner and hold at the fast corner, mended on the routed database with every
+# corner read from its own extraction
+$(PE)/eco.odb: $(PE)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
+	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) CORNERS="slow typical fast")
+	$(call openroad_stage,parse_engine,eco_apply)
+
 # FILL AND FINAL DATABASE
-$(PE)/final.odb $(PE)/final.def $(PE)/final.v &: $(PE)/routed.odb flow/scripts/finish.tcl
+$(PE)/final.odb $(PE)/final.def $(PE)/final.v &: $(PE)/eco.odb flow/scripts/finish.tcl
 	$(call openroad_stage,parse_engine,finish,$(BACKEND_ENV))
 
 # GDS
@@ -83,7 +90,7 @@ signoff-parse_engine: $(PE)/final.odb $(PE)/final.gds $(PE)/synth.v
 # The top starts on the placed partition's abstract and reads the routed partition's views once they exist.
 TOP := build/mpp_top
 
-.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/final.odb
+.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/eco.odb $(TOP)/final.odb
 .PHONY: cts-mpp_top route-mpp_top final-mpp_top gds-mpp_top views-mpp_top timing-mpp_top signoff-mpp_top
 
 cts-mpp_top: $(TOP)/cts.odb
@@ -93,7 +100,8 @@ gds-mpp_top: $(TOP)/final.gds
 views-mpp_top: $(TOP)/views.done
 timing-mpp_top: $(TOP)/reports/final_timing_1000.rpt $(TOP)/reports/final_timing_1041.rpt
 
-$(TOP)/cts.odb: $(TOP)/placed.odb flow/scripts/cts.tcl flow/mpp_top/partition_clock.tcl constraints/mpp_top/func.sdc
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/scripts/cts.tcl flow/mpp_top/clock_gates.tcl flow/mpp_top/gate_clock.tcl \
+		flow/mpp_top/macro_clock.tcl flow/mpp_top/partition_clock.tcl constraints/mpp_top/func.sdc $(PE)/reports/cts_timing_1000.rpt
 	$(call openroad_stage,mpp_top,cts,$(BACKEND_ENV))
 
 $(TOP)/grouted.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl flow/mpp_top/route_layers.tcl
@@ -102,7 +110,12 @@ $(TOP)/grouted.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl flow/mpp_top/ro
 $(TOP)/routed.odb: $(TOP)/grouted.odb flow/scripts/route.tcl
 	$(call openroad_stage,mpp_top,route,$(BACKEND_ENV))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/routed.odb flow/scripts/finish.tcl
+# The top's ECO reads the routed partition's views, which sign-off reads too.
+$(TOP)/eco.odb: $(TOP)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(PE)/views.done
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE))
+	$(call openroad_stage,mpp_top,eco_apply)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco.odb flow/scripts/finish.tcl
 	$(call openroad_stage,mpp_top,finish,$(BACKEND_ENV))
 
 # The partition's GDS is merged in, with its SRAMs still empty cells.

@@ -1,10 +1,15 @@
-# CLOCK GATE SPLIT
-# A gate over a 512-bit register gets a tree of five levels below it, so the tree builder clocks the
-# gate some 250 ps ahead of its registers and its enable misses the gating check by up to 380 ps.
-# Each gate with more than 72 registers is split into copies on the same enable, one for each group of
-# at most 72 registers, with the groups found by halving the registers' spread, and each copy placed at
-# the centre of its group.
-set split_limit 72
+# CLOCK GATES AT THE LEAVES
+# The tree builder puts clock gates on a tree of their own, ahead of the registers, and builds a
+# subtree below each gate. A gate over 512 registers was then clocked about 250 ps ahead of the
+# registers that compute its enable, and splitting the gates into 207 copies of at most 72 registers
+# still left them 311 ps ahead on average (top_cts_1). 82% of the top's registers are gated.
+#
+# So each gate is split into copies by location, each over at most 16 registers, which it drives
+# directly with no tree below it. During the tree build each copy is stood in for by a placeholder
+# register at its place, so that the tree builder clusters and balances the copies with the registers.
+# Afterwards (gate_clock.tcl) each copy takes its placeholder's place on the leaf net, one cell delay
+# ahead of its registers.
+set split_limit 16
 
 proc halve {sinks} {
     global split_limit
@@ -44,42 +49,84 @@ proc centre {sinks} {
     return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+# A copy's size follows its registers, so that its clock pins stay within the slew limit.
+proc gate_master {count} {
+    foreach {limit master} {6 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 16 ICGx4_ASAP7_75t_R} {
+        if {$count <= $limit} {
+            return [[ord::get_db] findMaster $master]
+        }
+    }
+    return [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend gates $inst
     }
 }
 
+# SPLIT
+set gate_copies {}
+set sizes [dict create]
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach pin [$gated_net getITerms] {
-        if {[$pin isInputSignal]} {
-            lappend sinks $pin
+        if {![$pin isInputSignal]} continue
+        set sink_master [[$pin getInst] getMaster]
+        if {[$sink_master isBlock] || [string match ICG* [$sink_master getName]]} {
+            error "clock gate [$gate getName] drives [[$pin getInst] getName], which is not a register"
         }
+        lappend sinks $pin
     }
     set groups [halve $sinks]
-    if {[llength $groups] == 1} continue
-
-    $gate setLocation {*}[centre [lindex $groups 0]]
     set copy 0
-    foreach group [lrange $groups 1 end] {
-        incr copy
-        set name [$gate getName]_split$copy
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach terminal {CLK ENA SE} {
-            [$clone findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
-        }
-        set net [odb::dbNet_create $block [$gated_net getName]_split$copy]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        foreach sink $group {
-            $sink disconnect
-            $sink connect $net
+    foreach group $groups {
+        set master [gate_master [llength $group]]
+        dict incr sizes [$master getName]
+        if {$copy == 0} {
+            # The gate itself serves the first group.
+            set clone $gate
+            $clone swapMaster $master
+        } else {
+            set clone [odb::dbInst_create $block $master [$gate getName]_split$copy]
+            foreach terminal {CLK ENA SE} {
+                [$clone findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated_net getName]_split$copy]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+            }
         }
         $clone setLocation {*}[centre $group]
         $clone setPlacementStatus PLACED
+        lappend gate_copies $clone
+        incr copy
     }
     puts "[$gate getName]: [llength $sinks] registers on [llength $groups] gates"
 }
+puts "clock gates: [llength $gates] split into [llength $gate_copies] ([join [lmap {m n} $sizes {list $n $m}] {, }])"
+
+# PLACEHOLDERS
+# A register of the kit's smallest flop, at the copy's place, on the copy's clock net
+set placeholder_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set placeholders {}
+set number 0
+foreach clone $gate_copies {
+    set clock_pin [$clone findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set placeholder [odb::dbInst_create $block $placeholder_master gate_placeholder_$number]
+    $placeholder setLocation {*}[$clone getLocation]
+    $placeholder setPlacementStatus PLACED
+    [$placeholder findITerm CLK] connect $clock_net
+    $clock_pin disconnect
+    lappend placeholders [list $clone $placeholder]
+    incr number
+}
+
+# The tree builder's clusters of up to 20 sinks, within 60 um
+set cts_cluster_options {-sink_clustering_size 20 -sink_clustering_max_diameter 60}

@@ -35,11 +35,16 @@ if {[file exists flow/$level/clock_gates.tcl]} {
 }
 
 # CLOCK TREE
+# A level's hook may set cts_cluster_options.
+if {![info exists cts_cluster_options]} {
+    set cts_cluster_options {}
+}
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_enable \
+    {*}$cts_cluster_options \
     -balance_levels \
     -repair_clock_nets
 
@@ -93,6 +98,12 @@ foreach pin $sram_clock_pins {
     puts "[[$pin getInst] getName]/clk on [$nearest getName], [expr {$best_distance / 1000.0}] um from its buffer"
 }
 
+# CLOCK GATES
+# A level whose gates left the tree (clock_gates.tcl) puts a copy of each at the leaves.
+if {[file exists flow/$level/gate_clock.tcl]} {
+    source flow/$level/gate_clock.tcl
+}
+
 # PARTITION CLOCK PINS
 if {[llength $partition_clock_pins] > 0} {
     source flow/$level/partition_clock.tcl
@@ -110,6 +121,12 @@ read_constraints
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A probe of the tree alone stops here (CTS_PROBE=1), with its database beside the stage's.
+if {[info exists ::env(CTS_PROBE)] && $::env(CTS_PROBE)} {
+    write_db $out/cts_probe.odb
+    exit
+}
 
 # SETUP REPAIR
 # Against the 1.000 ns clock. The test pins are held in their functional state here, because at
