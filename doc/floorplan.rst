@@ -340,12 +340,24 @@ taken off the net while the tree is built and joined afterwards.
 * A partition's registers already sit 306 to 415 ps behind its pin, so its pin is fed from the port
   ahead of the top's tree: a trunk buffer in the row channel at the column channel, then one BUFx12
   every 100 um or less along the column channel and the partition's north edge. The branches have
-  one to three buffers.
-* The top's clock gates each enable a 256- to 596-bit register. Below a single gate the tree builder
-  grows five levels, so the gate is clocked about 250 ps before its registers and its enable misses
-  the gating check. Before the tree is built, each gate over more than 72 registers is copied once
-  for each group of at most 72 registers, with the groups found by halving the registers' spread, and
-  each copy is placed at its group's centre. The 30 large gates become 207.
+  one to three buffers. The branches are then balanced: each partition's registers should arrive
+  with the top's registers on average, that is, at its pin's arrival plus the partition's mean
+  register arrival at the slow corner (403.7 ps, from the partition's clock-tree report, which the
+  abstract was written from). A branch that arrives early gets a chain of BUFx4 at its start, and
+  when a branch arrives late, the top's register tree gets a chain at its root instead. In
+  ``top_cts_2`` the two far branches (291.9 and 201.6 um) arrived 113 to 157 ps late, so the root
+  got five buffers and the branches one to six; the pins then arrive within 11 ps of their aim.
+* The top's clock gates each enable a 256- to 596-bit register, and 82% of the top's registers are
+  gated. The tree builder puts gates on a tree of their own, ahead of the registers, and grows a
+  subtree below each: a gate was clocked about 250 ps before its registers (``top_cts_1``), and
+  splitting the gates into copies of at most 72 registers still left them 311 ps ahead on average.
+  So each gate is split by location, by halving its registers' spread, into copies of at most 16
+  registers (ICGx3 or ICGx4 by count), each of which drives its registers directly. While the tree is
+  built, each copy is stood in for by a placeholder register at its place; afterwards the copy takes
+  the placeholder's pin on the leaf net. A copy is then clocked with the leaf's registers and its own
+  registers one gate delay later. The 34 gates became 1,124 copies on 124 leaf nets. A probe that
+  hung the copies one level up instead loaded those nets with six gates a leaf and clocked
+  everything under them later (gated registers 96 ps after the free ones, the latest at 959 ps).
 
 The top is built on the partition's abstract from after its tree, so that it need not wait for the
 partition's routing. Sign-off and flat timing read the routed partition's views.

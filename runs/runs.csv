@@ -17,3 +17,5 @@ pe_gatesim_1,parse_engine,gate simulation,,,,,,,stitch left the port buffer driv
 pe_signoff_2,parse_engine,signoff,0.0228,0.0,-0.0006,0,pass (3 of 3 judged),5093,rebuilt with the stitch of deacf00 at 7 threads; SIGNOFF FAIL: parasitics power ir (bracketed gate names) slack (one hold endpoint at FF) clocks (one pin 60.37 ps at TT) record; 22 passed
 top_cts_1,mpp_top,cts,-0.1839,-56.84,-0.0810,,not routed,,clock gates split 30 into 207; partitions fed ahead of the tree; 119 hold buffers and RSZ-0064; WNS at 1.000 ns
 top_groute_1,mpp_top,global route (unfinished),,,,161,not routed,,15 congestion iterations (4288 after 3 in top_band_cut_1); repair_design inserted 1086 buffers; setup repair not finished when the pass ended
+top_cts_2,mpp_top,cts,-0.1234,-64.73,-0.0032,,not routed,,clock gates split into 1124 copies of at most 16 registers and hung on the tree's leaves through placeholder registers; partition branches balanced (5 root buffers); 6077 hold buffers; WNS at 1.000 ns; misses are clock-gate enables (489) and registers (1299) and the partitions' scan_in (14)
+pe_signoff_3,parse_engine,signoff,0.0228,0.0,0.0041,0,pass (3 of 3 judged),5093,threshold-voltage ECO of 47adeb0 on the routed partition of pe_signoff_2 (one clock driver and three hold cells); every check passes; 0.60% IR drop; 31.1 mW

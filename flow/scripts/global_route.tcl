@@ -20,10 +20,13 @@ global_route \
 estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR
+# Each incremental route takes the level's congestion settings too. Without them, at the top, whose
+# overflow the congestion iterations cannot clear, the first incremental route had not ended after 80
+# minutes (top_groute_1), so it is held to the same iteration limit.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
 
 # SETUP REPAIR
 # As after the tree, with the test pins in their functional state
@@ -39,7 +42,7 @@ repair_timing -hold -hold_margin 10 -setup_margin 0
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,111 @@
+Top clock tree, second build
+============================
+
+Built from the placed top of ``top_place_2`` (flow of commit ``20a80a1``, stage ``make cts-mpp_top``
+at 5 threads), after ``top_cts_1`` left the clock gates' enables up to 380 ps short.
+
+Changes
+-------
+
+* Clock gates at the leaves (``flow/mpp_top/clock_gates.tcl``, ``gate_clock.tcl``): each of the 34
+  gates is split by location into copies of at most 16 registers, which drive their registers with
+  no tree below them. While the tree is built, a placeholder register stands at each copy's place;
+  afterwards the copy takes the placeholder's pin on the leaf net.
+* Partition branches balanced (``flow/mpp_top/partition_clock.tcl``): each partition's pin aims at
+  the top's mean register arrival less the partition's own mean register arrival (403.7 ps at the
+  slow corner, from its clock-tree report).
+
+Probes
+------
+
+Three probes of the tree alone (``CTS_PROBE=1``, slow corner, placement parasitics), register clock
+arrivals before the partition balance::
+
+    copies of at most 32, on the leaf net       min 510.2 mean 604.0 max 712.2 ps
+    copies of at most 32, on the leaf's parent  min 522.2 mean 660.9 max 958.9 ps (gated 678.2, free 581.8)
+    copies of at most 16, on the leaf net       min 511.1 mean 602.0 max 677.1 ps (gated 614.1, free 546.8)
+
+On the leaf's parent, each such net carried six gate copies a leaf on average besides its leaf
+buffers, and everything under it came later. Copies of at most 16 keep the gate's own delay and the
+spread of its registers small. The balance's first version overshot (each correction counted 25 ps
+a buffer, where a BUFx4 gave 31 to 35), and clocked the top's registers at 906 ps on average; the
+stage now measures the delay a buffer gave in the round before and adds no more than the shortfall.
+
+Flow stage
+----------
+
+The stage's own lines::
+
+    clock gates: 34 split into 1124 (196 ICGx4_ASAP7_75t_R, 928 ICGx3_ASAP7_75t_R)
+    clock gates at the leaves: 1124 copies on 124 leaf nets
+    partition clock balance: 5 buffers at the register tree's root; branches: u_pe0 4 u_pe1 6 u_pe2 1 u_pe3 2
+    top registers at the slow corner after the balance: min 687.5 mean 778.4 max 853.5 ps over 14023 registers; gated: mean 790.5 over 11502; free: mean 723.2 over 2521
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``top_cts_1`` setup WNS / TNS
+     - ``top_cts_2`` setup WNS / TNS
+     - ``top_cts_1`` hold WNS
+     - ``top_cts_2`` hold WNS
+   * - before repair
+     - -730.5 ps / -123.4 ns
+     - -1,423.1 ps / -250.6 ns
+     - -113.2 ps
+     - -176.7 ps
+   * - after setup repair
+     - -120.0 ps / -21.4 ns
+     - -127.2 ps / -19.9 ns
+     - -156.6 ps
+     - -176.7 ps
+   * - after hold repair
+     - -183.9 ps / -56.8 ns
+     - -123.4 ps / -64.7 ns
+     - -81.0 ps (119 buffers, RSZ-0064)
+     - -3.2 ps (6,077 buffers, RSZ-0064)
+
+The enables' nets now reach up to 35 copies each, so before repair they were slower (-1,423 ps);
+repair buffered them. Hold came within 3.2 ps of its margin, against 81 ps short before, at the cost
+of 6,077 hold buffers (0.7% of the area).
+
+What fails
+----------
+
+Setup endpoints short at 1.000 ns after the stage, read again at the slow corner with placement
+parasitics and the test pins held at 0 (a probe session, not the flow's report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst
+   * - clock gates' enables
+     - 489
+     - -115.8 ps
+   * - registers
+     - 1,299
+     - -82.3 ps
+   * - partition pins (``scan_in``)
+     - 14
+     - -126.2 ps
+   * - register files
+     - 8
+     - -28.7 ps
+
+The worst enable (``u_store/u_writeback_gate/u_icg_split16/ENA``) starts at
+``u_crypto/check_tag[1]``, whose clock comes through a leaf buffer with 21 sinks (106.7 ps) and its
+gate copy (62.3 ps) at 854.8 ps, and runs through 870 ps of logic in ``u_ring``, ``u_crypto`` and
+``u_store``. The copy is clocked at 673.2 ps through another leaf, and the gate's setup is 76.5 ps.
+The two leaves lie 125 ps apart, of which the clock derates (5% early and late) and the CRPR of
+43.3 ps leave some 60 ps; the rest is the tree builder's balance after the placeholders gave way to
+gates. The enable's logic alone is 87% of the period, so the clock tree cannot close it: the enables
+need to come from registers, computed a cycle earlier, which is an RTL change.
+
+The ``scan_in`` misses are the scan ports' paths into the partitions. In the partition, each
+``scan_in`` reaches its first flop through two HB4 hold buffers (228 ps at the slow corner), which its
+hold repair put there because that flop is clocked 54 ps before the mean arrival that the input
+budget counts from. With the port's input budget of half the period, the top has no time left for
+its wire from the port to the partition's pin. The path carries data only in shift, where it has
+10 ns.

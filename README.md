@@ -27,7 +27,7 @@ Timing rests on the kit's typical-only SRAM and register file views (with a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition routed: setup met in both modes at both corners, hold -0.6 ps on one endpoint at the fast corner (sign-off); top after its clock tree -183.9 ps setup and -81 ps hold at 1.000 ns | `pe_signoff_2`, `top_cts_1` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +22.8 ps, hold +4.1 ps (SIGNOFF PASS); top after its clock tree -123.4 ps setup and -3.2 ps hold at 1.000 ns | `pe_signoff_3`, `top_cts_2` |
 | packet clock, B0 | 1.0 GHz by timing ECO | first routed partition -9.7 ps (TNS -33.5 ps) at 1.000 ns | `pe_route_2` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
@@ -39,32 +39,33 @@ Timing rests on the kit's typical-only SRAM and register file views (with a
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
 | cells | about 27,000 per partition, 16,000 at the top | 29,526 per partition, 45,901 at the top (synthesis) | `doc/plan.rst`, Sizes |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | not measured: the partition's parasitics do not fit its layout (bracketed gate names) | `pe_signoff_2` |
+| static IR drop | 1.5% per level | partition 0.54% (VDD) and 0.60% (VSS); top not measured | `pe_signoff_3` |
 | scan | full scan, 20 chains | routed partition: 4 chains, 5,325 flops shift; top: placed databases only | `make scan-shift-final-parse_engine` |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.0%; at the top 30 of 30 and 18 of 20, in the partition 29 of 30 and 20 of 20 | `doc/verification.rst` |
 
 ## Status
 
-The design is not signed off, and RTL freeze has not been declared.
+The partition `parse_engine` is signed off: `signoff run signoff/parse_engine.toml
+--record` gave SIGNOFF PASS with 27 checks passed (`pe_signoff_3`, figures
+in `runs/signoff.csv`), on the partition routed with the flow of `deacf00`
+and taken through the timing ECO of `47adeb0`. The top `mpp_top` is not
+signed off, and RTL freeze has not been declared.
 
-The partition has been routed and run through the whole sign-off twice.
-The second run (`pe_signoff_2`, on the partition rebuilt with the fixed
-scan stitch, flow of commit `deacf00`) gave SIGNOFF FAIL with these checks
-failing, each listed in `signoff/pending`:
+The partition's last misses were mended by the new ECO stage on the routed
+database (`flow/scripts/eco.tcl`), which swaps cells between the kit's
+threshold-voltage flavours, so no wire moves: one clock leaf driver for the
+clock slew limit (60.4 ps at the typical corner, now 54.2 ps) and three
+buffers for hold at the fast corner (-0.6 ps, now +4.1 ps). The four
+`scan_out` gates were renamed in the same stage, which let the parasitics,
+power and IR-drop checks run.
 
-- parasitics, power and IR drop: the three nets of each of the four
-  `scan_out` gates lack parasitics, because the brackets in the gates'
-  names break the match of their pins in the SPEF. The stitch names them
-  without brackets since `fcec7e2`; the partition is not rebuilt with it.
-- slack: hold -0.6 ps at the fast corner on one of 11,210 endpoints.
-- clocks: one clock pin at 60.37 ps of slew at the typical corner, against
-  60 ps.
-- record: no recorded run yet.
-
-Every other check passed, among them setup in both modes at both corners,
-gate simulation, bench, coverage, mutants, equivalence, the RTL check,
-DRC, LVS, routing, grid and electrical. The top has been taken through its
-clock tree and into global route, with no sign-off run yet.
+The top's clock tree was rebuilt (`top_cts_2`): its clock gates are split
+into 1,124 copies of at most 16 registers that hang on the tree's leaves,
+and the partitions' branches are balanced against the partition's own
+insertion. Hold came to -3.2 ps (from -81), setup to -123.4 ps (from
+-183.9) at 1.000 ns. What stays short are the clock gates' enables (870 ps
+of logic into a gate with 76 ps of setup, an RTL matter), registers, and
+the scan ports' paths into the partitions.
 
 Closed:
 
@@ -81,21 +82,32 @@ Closed:
   targets at placement and on the routed databases, SLVT share, resume
   latency, and flat timing across the hierarchy.
 
+Closed in this pass: the partition's sign-off (`pe_signoff_3`), with its
+timing ECO, the clock slew limit, hold at the fast corner, its parasitics,
+power and IR drop.
+
 Open:
 
-- The top's clock tree leaves setup at -183.9 ps and hold at -81 ps
-  against 1.000 ns (`top_cts_1`). The clock gates' enables take 700 to
-  800 ps of logic and their gates are clocked on a tree of their own,
-  ahead of the registers, and the top's register tree is seven to eight
-  levels deep. Its global route reached 161 overflow after fifteen
-  congestion iterations (4,288 after three before) and was still in its
-  repair when this pass ended. The top's routing, GDS and sign-off follow.
-- The partition is to be rebuilt with the gate names, a clock slew fix
-  and a hold margin. Its flow gives `scan_en` the functional input budget,
+- The top's clock gates' enables: the worst runs 870 ps through
+  `u_ring`, `u_crypto` and `u_store` into a gate copy whose setup is 76 ps,
+  and the copy is clocked a gate delay ahead of the registers that launch
+  it. No tree closes that: the enables need to come from registers a cycle
+  earlier, which is an RTL change not made in this pass (`top_cts_2`).
+- The scan ports' paths into the partitions in the functional mode: each
+  partition's `scan_in` reaches its first flop through 228 ps of hold
+  buffers, and with the port's budget of half the period the top has no
+  time left for its wire (-126 ps). The path carries data only in shift.
+- The top's global route leaves 162 overflow, 153 of it one long-wire net
+  (`net22263`) that runs on M3 across `u_pe3`, where M3 has no tracks. Its
+  first incremental route in `top_groute_1` had not ended after 80
+  minutes; the flow now gives it the congestion limit of the first route.
+  The top's routing, GDS and sign-off follow.
+- Its flow gives the partition's `scan_en` the functional input budget,
   which placement met by 14 ps in the first build and missed by 195 ps in
   the second, where repair after the tree recovered it.
-- Flat timing and static IR drop have not run on routed databases of both
-  levels, and the B0 timing ECO has not started.
+- Flat timing and the top's static IR drop have not run, since the top is
+  not routed, and the B0 timing ECO has not started (the partition misses
+  1.000 ns by 18.8 ps at the slow corner, by the ECO stage's own reading).
 - The locked planned cell counts are twice the specification's estimates,
   listed in `signoff/pending`.
 
