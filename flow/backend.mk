@@ -104,7 +104,7 @@ $(TOP)/cts.odb: $(TOP)/placed.odb flow/scripts/cts.tcl flow/mpp_top/clock_gates.
 		flow/mpp_top/macro_clock.tcl flow/mpp_top/partition_clock.tcl constraints/mpp_top/func.sdc $(PE)/reports/cts_timing_1000.rpt
 	$(call openroad_stage,mpp_top,cts,$(BACKEND_ENV))
 
-$(TOP)/grouted.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl flow/mpp_top/route_layers.tcl
+$(TOP)/grouted.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl flow/mpp_top/route_layers.tcl flow/mpp_top/route_fixes.tcl
 	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV))
 
 $(TOP)/routed.odb: $(TOP)/grouted.odb flow/scripts/route.tcl

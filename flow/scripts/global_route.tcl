@@ -10,6 +10,13 @@ read_constraints
 # LAYER ADJUSTMENTS
 source flow/$level/route_layers.tcl
 
+# A level's own placement fixes ahead of each route (route_fixes.tcl defines route_fixes)
+if {[file exists flow/$level/route_fixes.tcl]} {
+    source flow/$level/route_fixes.tcl
+    route_fixes
+    estimate_parasitics -placement
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route \
@@ -26,6 +33,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
+if {[info procs route_fixes] ne ""} {
+    route_fixes
+}
 global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
 
 # SETUP REPAIR
@@ -42,6 +52,9 @@ repair_timing -hold -hold_margin 10 -setup_margin 0
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
+if {[info procs route_fixes] ne ""} {
+    route_fixes
+}
 global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
 check_placement -verbose
 global_connect
