@@ -362,6 +362,39 @@ taken off the net while the tree is built and joined afterwards.
 The top is built on the partition's abstract from after its tree, so that it need not wait for the
 partition's routing. Sign-off and flat timing read the routed partition's views.
 
+Routing
+-------
+
+Before each global route of the top, and after each repair in the routing stage, every cell in
+the strip below the bottom row of partitions that lies outside the column channel's foot and has a
+signal pin on a net that reaches north of that row is moved to the channel's foot, at its own height,
+and legalized (``flow/mpp_top/route_fixes.tcl``). Repair places long-wire buffers on the straight
+line between a net's ends; where that line crosses a bottom-row partition, legalizing left buffers in
+the strip, and the router then took one such net (``net22263``) across ``u_pe3`` on M3, where the
+partition leaves no track: 153 of the 162 overflow after the top's first global routes. Eight cells
+moved in ``top_cts_2``'s global route.
+
+Timing ECO
+----------
+
+The last misses of a routed level are mended on its routed database by ``flow/scripts/eco.tcl``,
+before fill. The stage reads the slow, typical and fast corners, each from one extraction of the
+routed layout, and only swaps cells between the kit's threshold-voltage flavours (R, L and SL share
+footprint and pins), so no cell moves and no wire changes:
+
+* a clock net that drives a clock pin over 56 ps of slew at the typical corner (sign-off's limit is
+  60 ps there) gets a faster flavour of its driver;
+* for each endpoint under 8 ps of hold at the fast corner, the cells of its data path are tried one
+  flavour slower, nearest the endpoint first, and a swap stays only where the endpoint's hold slack
+  rose and no setup path through the cell fell below zero or below where it stood. The 8 ps cover
+  flat timing at the top, which reads hold inside a partition a few picoseconds worse.
+
+The session writes its decisions to ``eco_changes.tcl``, and ``eco_apply.tcl`` makes them on the
+routed database as it was read, in a session of its own: a database written from the session that
+had extracted the layout came out with its wires rewritten, which sign-off's ``lvs`` and ``routing``
+checks found (``pe_signoff_3``). A miss that needs new cells, such as a hold buffer, needs a routing
+round, which the stage does not make.
+
 Scan
 ----
 
