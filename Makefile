@@ -81,6 +81,22 @@ latency-bad:
 	! scripts/resume_latency.sh --case tests/cases/resume_latency_tight.plusargs > build/latency/bad.log 2>&1
 	grep -q 'limit 2' build/latency/bad.log
 
+# SCAN DATA PATHS
+# The proof behind the top's false setup paths from scan_in[15:0] in the functional mode: each port
+# reaches only scan flops' SI pins, whose SE pins follow scan_en (scripts/scan_data_paths.py).
+.PHONY: scan-data-paths scan-data-paths-cases
+scan-data-paths:
+	python3 scripts/scan_data_paths.py build/parse_engine/final.v build/mpp_top/final.v 0-15
+
+# A small good case must pass, and the bad one (a scan_in bit into a gate, an inverted SE) must fail.
+scan-data-paths-cases:
+	mkdir -p build/scan_data_paths
+	python3 scripts/scan_data_paths.py tests/cases/scan_data_paths_pe_good.v tests/cases/scan_data_paths_top.v 0-1
+	! python3 scripts/scan_data_paths.py tests/cases/scan_data_paths_pe_bad.v tests/cases/scan_data_paths_top.v 0-1 \
+		> build/scan_data_paths/bad.log 2>&1
+	grep -q 'reaches AND2x2_ASAP7_75t_R g1 pin A' build/scan_data_paths/bad.log
+	grep -q 'follows scan_en inverted' build/scan_data_paths/bad.log
+
 # IR-DROP FEEDS
 # Feed points of both levels, from the top's grid. Run again after the top's straps or the partitions move.
 POWER_SOURCES_DB ?= build/mpp_top/pdn.odb
@@ -95,9 +111,9 @@ power-sources:
 # when any step failed.
 SIGNOFF_STEPS := signoff-parse_engine signoff-mpp_top \
 	check-floorplan-final-parse_engine check-floorplan-final-mpp_top vt-share-final \
-	flat-timing latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top \
+	flat-timing latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top scan-data-paths \
 	check-floorplan-final-bad-utilization check-floorplan-final-bad-m7-wire check-floorplan-final-bad-m7-share \
-	flat-timing-bad latency-bad scan-shift-bad vt-share-bad
+	flat-timing-bad latency-bad scan-shift-bad vt-share-bad scan-data-paths-cases
 
 .PHONY: vt-share-final
 vt-share-final:

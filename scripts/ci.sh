@@ -73,6 +73,9 @@ step bench_mutants signoff run signoff/mpp_top.toml --only lock,design,bench,mut
 step xcheck scripts/xcheck.sh
 step_fails xcheck_bad_input "samples with X or Z" scripts/xcheck.sh --case tests/cases/xcheck_unreset.sv
 
+# SCAN DATA PATHS: the proof script on its small cases, one of which must fail
+step scan_data_paths_cases make scan-data-paths-cases
+
 # TOP SYNTHESIS
 step synth_mpp_top make synth-mpp_top-ci THREADS=7
 step early_mpp_top make early-mpp_top

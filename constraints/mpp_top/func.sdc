@@ -93,6 +93,18 @@ set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ahb_outside -max [expr {0.50 * $ahb_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[19]}]
 
+# The scan ports of the partitions' chains
+set partition_scan_inputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend partition_scan_inputs [get_ports "scan_in\[$chain\]"]
+}
+# The partitions' scan data is never captured in this mode: scan_en is held at 0, and scan_in[15:0]
+# reach only scan flops' SI pins, whose SE pins follow scan_en with no inversion (make scan-data-paths
+# proves it on both final netlists). Each partition takes its scan_in through some 230 ps of hold
+# delay, which leaves the top no time after the port's budget (top_cts_2). The setup paths from these
+# ports are false here and timed in shift; their hold checks stay.
+set_false_path -setup -from $partition_scan_inputs
+
 # scan_en and test_mode reach the registers of both clocks.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$pkt_outside -max [expr {0.50 * $pkt_period}] $test_inputs
