@@ -549,3 +549,31 @@ on the final inputs:
   falling edge. Registers behind a clock gate then launch nothing, which
   leaves 4,956 endpoints unconstrained in the partition alone and 38,614 in
   the flat block.
+
+Scan data paths in the functional mode
+--------------------------------------
+
+The top's ``func`` SDC makes the setup paths from ``scan_in[15:0]``, the
+ports of the partitions' chains, false (``constraints/mpp_top/func.sdc``).
+Each partition takes its ``scan_in`` through some 230 ps of hold delay, so
+after the port's budget of half the period the top had no time left for its
+wire from the port to the partition's pin (``top_cts_2``). The exception is
+true if no value on these ports is captured while ``scan_en`` is 0.
+``make scan-data-paths`` proves that on the two final netlists with
+``scripts/scan_data_paths.py``: in the partition, each ``scan_in`` bit must
+reach only ``SI`` pins of scan flops, through buffers, delay cells and
+inverters, and every such flop's ``SE`` pin must follow ``scan_en`` through
+buffers and an even number of inverters; at the top, each of the sixteen
+ports must reach only partitions' ``scan_in`` pins or the top's own ``SI``
+pins the same way, and each partition's ``scan_en`` pin must follow the
+top's ``scan_en``. Any other load, an inverted or constant ``SE``, or a
+statement that the script cannot parse fails it. Hold on these paths stays
+timed.
+
+``make scan-data-paths-cases`` runs it on two small netlists in
+``tests/cases``: a good one must pass, and one in which a ``scan_in`` bit
+also reaches a gate and one ``SE`` pin follows ``scan_en`` inverted must
+fail with both findings. CI runs the cases. On the partition's final
+netlist and the top's placed netlist (the top has no final netlist yet) the
+check passed: each of the partition's four ``scan_in`` bits reaches one
+``SI`` pin, and each of the top's sixteen ports one partition pin.
