@@ -168,6 +168,12 @@ proc data_path_drivers {path_end} {
     return $drivers
 }
 
+# SETUP
+# Before hold, at the top only so far (ECO_SETUP=1 in its rule): see eco_setup.tcl.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+    source flow/scripts/eco_setup.tcl
+}
+
 set hold_swaps 0
 set slow_scene [sta::find_scene slow]
 for {set round 1} {$round <= 3} {incr round} {

@@ -1,0 +1,78 @@
+# SETUP, sourced by eco.tcl where the level's rule sets ECO_SETUP=1
+# For each endpoint short of setup at the slow corner (functional mode, test pins at 0), the cells of
+# its data path are tried one flavour faster, nearest the endpoint first, and so is the endpoint's own
+# cell when it is a clock gate, whose setup and delay the flavour sets. A swap stays only where the
+# endpoint's setup slack rose, the worst hold slack at the fast corner did not fall below the margin
+# or below where it stood, and the level's SLVT share stays under 30% (its limit is 32%).
+set slvt_limit 0.30
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] || [string match TAPCELL* $name] || [string match FILLER* $name]} continue
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+    return [expr {double($slvt) / $cells}]
+}
+
+proc setup_path_cells {path_end} {
+    set cells {}
+    set pins [[$path_end path] pins]
+    set endpoint_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+    if {$endpoint_inst ne "NULL" && $endpoint_inst ne "" && [string match ICG* [[$endpoint_inst getMaster] getName]]} {
+        lappend cells $endpoint_inst
+    }
+    foreach {inst pin} [join [data_path_drivers $path_end]] {
+        lappend cells $inst
+    }
+    return $cells
+}
+
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
+set fast_scene [sta::find_scene fast]
+set setup_swaps 0
+set share [slvt_share]
+puts [format "SLVT share before the setup swaps: %.1f%%" [expr {100 * $share}]]
+for {set round 1} {$round <= 2} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    puts "setup round $round: [llength $path_ends] endpoints short at the slow corner"
+    if {[llength $path_ends] == 0} break
+    set work {}
+    foreach path_end $path_ends {
+        lappend work [list [$path_end pin] [setup_path_cells $path_end]]
+    }
+    set swapped_round 0
+    foreach item $work {
+        lassign $item endpoint cells
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            set faster [flavour_master $master 1]
+            if {$faster eq ""} continue
+            if {[string match *_SL $faster] && $share >= $slvt_limit} continue
+            set setup_before [get_property $endpoint slack_max]
+            set hold_before [sta::worst_slack_scene $fast_scene min]
+            swap_master $inst $faster
+            set setup_after [get_property $endpoint slack_max]
+            set hold_after [sta::worst_slack_scene $fast_scene min]
+            if {$setup_after <= $setup_before || ($hold_after < $hold_margin_ps * 1e-12 && $hold_after < $hold_before)} {
+                swap_master $inst $master
+                continue
+            }
+            incr setup_swaps
+            incr swapped_round
+            if {[string match *_SL $faster]} {
+                set share [slvt_share]
+            }
+            if {$setup_after >= 0} break
+        }
+    }
+    puts "setup round $round: $swapped_round swaps"
+    if {$swapped_round == 0} break
+}
+unset_case_analysis $test_pins
+puts [format "setup swaps: %d; SLVT share after them: %.1f%%" $setup_swaps [expr {100 * [slvt_share]}]]
