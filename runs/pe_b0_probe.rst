@@ -15,6 +15,6 @@ not written into the flow and not signed off; the signed-off partition is unchan
     hold swaps: 3
     after        slow     setup      0.3 ps  tns       0.0 ps  hold      3.4 ps
 
-Nine endpoints were short, and 17 cells went one flavour faster (R to L for most), with no move and
+Nine endpoints were short, and 17 cells went one flavour faster (L to SL for most), with no move and
 no new wire. So the routed partition reaches the B0 clock at the slow corner by the ECO stage's own
 reading, with 0.3 ps to spare. Sign-off at 1.000 ns has not been run: the locked limits are A0's.
