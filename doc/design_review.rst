@@ -210,12 +210,24 @@ through an independent review yet, and each is covered by the run named.
      - The measured sizes at 46% and 1.3:1.
      - floorplan check
    * - Each partition's clock pin is fed from ``pkt_clk`` through its own
-       buffered branch, ahead of the top's tree, and each top clock gate
-       over more than 72 registers is split into copies by location.
+       buffered branch, balanced so that its registers arrive with the
+       top's on average, and each top clock gate is split by location into
+       copies of at most 16 registers that hang on the tree's leaves.
      - The partition clocks its registers 306 to 415 ps after its pin, and
-       a gate over 512 registers sat 250 ps ahead of them.
-     - ``top_cts_1``; flat timing not yet run
+       a gate over 512 registers sat 250 ps ahead of them; copies of at
+       most 72 still sat 311 ps ahead.
+     - ``top_cts_1``, ``top_cts_2``; flat timing not yet run
    * - ``scan_out`` is the last flop of its chain ANDed with
        ``test_mode``.
      - ``scan_out`` must be low in functional operation.
      - ``pe_gatesim_1``, gate simulation, scan shift
+   * - In the top's ``func`` mode the setup paths from ``scan_in[15:0]``
+       are false; hold stays.
+     - Each partition takes its ``scan_in`` through about 230 ps of hold
+       delay, which left the top no time after the port's budget.
+     - ``make scan-data-paths`` (proof on the final netlists); ``top_cts_2``
+   * - The last misses of a routed level are mended by swapping cells
+       between threshold-voltage flavours, with no new cell or wire.
+     - Clock slew at the typical corner and hold at the fast corner in the
+       partition; sign-off of the routed database.
+     - ``pe_signoff_3``, sign-off
