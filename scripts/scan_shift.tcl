@@ -25,6 +25,50 @@ if {[info exists ::env(PARTITION_TRACE)] && $::env(PARTITION_TRACE) ne ""} {
     close $file
 }
 
+# Whether a net is the test_mode port's, directly or through buffers
+proc follows_test_mode {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "test_mode"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# For an AND gate with test_mode on one input, the net on its other input; empty otherwise
+proc gated_by_test_mode {inst} {
+    set inputs {}
+    set gated 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [follows_test_mode $net]} {
+            set gated 1
+        } else {
+            lappend inputs $net
+        }
+    }
+    if {$gated && [llength $inputs] == 1} {
+        return [lindex $inputs 0]
+    }
+    return ""
+}
+
 proc bus_index {name} {
     if {[regexp {\[(\d+)\]$} $name -> index]} {
         return $index
@@ -120,6 +164,9 @@ proc trace_chain {out_term} {
                 }
             }
             set net [[lindex $input 0] getNet]
+        } elseif {[regexp {^AND2} [$master getName]] && [gated_by_test_mode $inst] ne ""} {
+            # The scan_out gate: the chain's last flop ANDed with test_mode, which shift holds at 1
+            set net [gated_by_test_mode $inst]
         } else {
             return [traced "path through [$inst getName] ([$master getName])"]
         }
