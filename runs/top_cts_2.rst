@@ -109,3 +109,40 @@ hold repair put there because that flop is clocked 54 ps before the mean arrival
 budget counts from. With the port's input budget of half the period, the top has no time left for
 its wire from the port to the partition's pin. The path carries data only in shift, where it has
 10 ns.
+
+With the scan exception
+-----------------------
+
+Read again with the functional SDC of ``1f434bc``, whose setup paths from ``scan_in[15:0]`` are
+false (slow corner, placement parasitics, test pins at 0, a probe session on the stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst
+   * - clock gates' enables
+     - 489
+     - -115.8 ps
+   * - registers
+     - 1,299
+     - -82.3 ps
+   * - register files
+     - 8
+     - -28.7 ps
+
+Twenty of the 34 gates have copies short; the ten worst, by their worst copy::
+
+    u_store/u_writeback_gate                              -115.8 ps   64 copies short
+    u_crypto/u_beat_gate                                  -101.1 ps   63 copies short
+    u_store/g_save[0].u_buffer/g_entry[2].u_low_gate       -83.3 ps   22 copies short
+    u_egress/u_queue/g_entry[1].u_entry_gate               -82.7 ps   64 copies short
+    u_store/g_save[0].u_buffer/g_entry[0].u_low_gate       -80.0 ps   21 copies short
+    u_egress/u_queue/u_out_gate                            -71.5 ps   46 copies short
+    u_store/g_save[1].u_buffer/g_entry[2].u_high_gate      -66.7 ps   19 copies short
+    u_egress/u_queue/g_entry[0].u_entry_gate               -66.5 ps   56 copies short
+    u_crypto/g_sender[1].u_sender/u_low_gate               -59.0 ps   24 copies short
+    u_store/g_save[1].u_buffer/g_entry[1].u_low_gate       -56.1 ps   20 copies short
+
+These are the enables to take from registers in the RTL.
