@@ -20,3 +20,4 @@ top_groute_1,mpp_top,global route (unfinished),,,,161,not routed,,15 congestion 
 top_cts_2,mpp_top,cts,-0.1234,-64.73,-0.0032,,not routed,,clock gates split into 1124 copies of at most 16 registers and hung on the tree's leaves through placeholder registers; partition branches balanced (5 root buffers); 6077 hold buffers; WNS at 1.000 ns; misses are clock-gate enables (489) and registers (1299) and the partitions' scan_in (14)
 pe_signoff_3,parse_engine,signoff,0.0228,0.0,0.0041,0,pass (3 of 3 judged),5093,threshold-voltage ECO of 47adeb0 on the routed partition of pe_signoff_2 (one clock driver and three hold cells); every check passes; 0.60% IR drop; 31.1 mW
 pe_b0_probe,parse_engine,eco probe,0.0003,0.0,,,,,probe of the setup ECO of 806fd07 at 1.000 ns on the routed partition: 17 swaps took -18.8 ps to +0.3 ps at the slow corner; not signed off
+top_groute_2,mpp_top,global route,,,,0,not routed,,strip cells moved to the column channel's foot (8): overflow 162 to 0 after 10 congestion iterations; repair_design 891 buffers; setup repair from -280.5 ps (SDC before the scan exception)
