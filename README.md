@@ -23,49 +23,36 @@ that the chip keeps for its packet-buffer buses.
 Figures come from the runs named in `runs/`, on the RTL of commit `928e96d`
 (unchanged since) and the flow of the commit that each run record names.
 Timing rests on the kit's typical-only SRAM and register file views (with a
-10% derate), so every slack is an estimate. Nothing here is signed off.
+10% derate), so every slack is an estimate. The partition is signed off
+(`pe_signoff_3`); the top is not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +22.8 ps, hold +4.1 ps (SIGNOFF PASS); top after its clock tree -123.4 ps setup and -3.2 ps hold at 1.000 ns | `pe_signoff_3`, `top_cts_2` |
-| packet clock, B0 | 1.0 GHz by timing ECO | first routed partition -9.7 ps (TNS -33.5 ps) at 1.000 ns | `pe_route_2` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +22.8 ps, hold +4.1 ps (SIGNOFF PASS); top after its clock tree -123.4 ps setup and -3.2 ps hold at 1.000 ns, not routed | `pe_signoff_3`, `top_cts_2` |
+| packet clock, B0 | 1.0 GHz by timing ECO | routed partition -18.8 ps at 1.000 ns, +0.3 ps after 17 threshold-voltage swaps (a probe of the ECO, not signed off) | `pe_b0_probe` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
-| SLVT cells | at most 32% per level | partition 18.8% (routed), top 24.1% (placed) | `pe_route_2`, `top_place_2` |
-| partition utilization | 46% | 47% routed, without fillers | `pe_route_2`, `pe_signoff_2` |
+| SLVT cells | at most 32% per level | partition 19.2% (signed off), top 24.1% (placed) | `make vt-share-parse_engine VT_STAGE=final`, `top_place_2` |
+| partition utilization | 46% | 47.5% routed, without fillers | `pe_signoff_3` |
 | outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2` |
 | channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_2` |
 | M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%) | floorplan of `8f25e50` |
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
 | cells | about 27,000 per partition, 16,000 at the top | 29,526 per partition, 45,901 at the top (synthesis) | `doc/plan.rst`, Sizes |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.54% (VDD) and 0.60% (VSS); top not measured | `pe_signoff_3` |
-| scan | full scan, 20 chains | routed partition: 4 chains, 5,325 flops shift; top: placed databases only | `make scan-shift-final-parse_engine` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.0%; at the top 30 of 30 and 18 of 20, in the partition 29 of 30 and 20 of 20 | `doc/verification.rst` |
+| static IR drop | 1.5% per level | partition 0.54% (VDD) and 0.60% (VSS) at sign-off; top not measured | `pe_signoff_3` |
+| scan | full scan, 20 chains | signed-off partition: 4 chains, 5,325 flops shift; top: placed databases only | `make scan-shift-final-parse_engine` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.0%; at the top 30 of 30 and 18 of 20, in the partition 29 of 30 and 20 of 20 (sign-off's draw: 100% lines, 99.2% branches) | `doc/verification.rst`, `pe_signoff_3` |
 
 ## Status
 
-The partition `parse_engine` is signed off: `signoff run signoff/parse_engine.toml
---record` gave SIGNOFF PASS with 27 checks passed (`pe_signoff_3`, figures
-in `runs/signoff.csv`), on the partition routed with the flow of `deacf00`
-and taken through the timing ECO of `47adeb0`. The top `mpp_top` is not
-signed off, and RTL freeze has not been declared.
-
-The partition's last misses were mended by the new ECO stage on the routed
-database (`flow/scripts/eco.tcl`), which swaps cells between the kit's
-threshold-voltage flavours, so no wire moves: one clock leaf driver for the
-clock slew limit (60.4 ps at the typical corner, now 54.2 ps) and three
-buffers for hold at the fast corner (-0.6 ps, now +4.1 ps). The four
-`scan_out` gates were renamed in the same stage, which let the parasitics,
-power and IR-drop checks run.
-
-The top's clock tree was rebuilt (`top_cts_2`): its clock gates are split
-into 1,124 copies of at most 16 registers that hang on the tree's leaves,
-and the partitions' branches are balanced against the partition's own
-insertion. Hold came to -3.2 ps (from -81), setup to -123.4 ps (from
--183.9) at 1.000 ns. What stays short are the clock gates' enables (870 ps
-of logic into a gate with 76 ps of setup, an RTL matter), registers, and
-the scan ports' paths into the partitions.
+The partition `parse_engine` is signed off: `signoff run
+signoff/parse_engine.toml --record` gave SIGNOFF PASS with 27 checks passed
+(`pe_signoff_3`, figures in `runs/signoff.csv`), on the partition routed
+with the flow of `deacf00` and taken through the timing ECO of `47adeb0`.
+The top `mpp_top` is not signed off: it has been taken through its clock
+tree and global route, not yet through detailed routing. RTL freeze has not
+been declared, because the top's clock-gate enables call for an RTL change.
 
 Closed:
 
@@ -77,37 +64,52 @@ Closed:
   the RTL, 480 Mpps with and without a resume for every packet.
 - Constraints for `func` and `shift` at both levels, and the flow from
   synthesis to GDS and views at both levels (`make signoff`).
+- The partition's sign-off (`pe_signoff_3`). Its last misses were mended by
+  the ECO stage on the routed database (`flow/scripts/eco.tcl`), which only
+  swaps cells between the kit's threshold-voltage flavours, so no wire
+  moves: one clock leaf driver for the clock slew limit (60.4 ps at the
+  typical corner, now 54.2 ps) and three buffers for hold at the fast
+  corner (-0.6 ps, now +4.1 ps). The four `scan_out` gates were renamed in
+  the same stage, which let the parasitics, power and IR-drop checks run.
+- The top's clock tree (`top_cts_2`): the clock gates are split into 1,124
+  copies of at most 16 registers that hang on the tree's leaves, and the
+  partitions' branches are balanced against the partition's insertion.
+  Hold came to -3.2 ps (from -81) and setup to -123.4 ps (from -183.9) at
+  1.000 ns.
+- The top's global route (`top_groute_2`): 0 overflow, from 162, once the
+  cells that repair had left in the strip below the bottom row move to the
+  column channel's foot (one long-wire net ran across `u_pe3` on M3).
+- The functional mode's exception for the scan ports into the partitions
+  and its proof script (`make scan-data-paths`, doc/verification.rst),
+  which passed on the partition's final and the top's placed netlists; the
+  top has no final netlist yet.
 - The project's own checks, each seen to fail on a bad input: four-state
-  reset simulation, scan shift through every chain, floorplan and scan
-  targets at placement and on the routed databases, SLVT share, resume
-  latency, and flat timing across the hierarchy.
-
-Closed in this pass: the partition's sign-off (`pe_signoff_3`), with its
-timing ECO, the clock slew limit, hold at the fast corner, its parasitics,
-power and IR drop.
+  reset simulation, scan shift through every chain (it now passes through
+  the `scan_out` gates; the signed-off partition's four chains shift),
+  floorplan and scan targets at placement and on the routed databases, SLVT
+  share, resume latency, flat timing across the hierarchy, and the scan
+  data paths.
 
 Open:
 
 - The top's clock gates' enables: the worst runs 870 ps through
   `u_ring`, `u_crypto` and `u_store` into a gate copy whose setup is 76 ps,
   and the copy is clocked a gate delay ahead of the registers that launch
-  it. No tree closes that: the enables need to come from registers a cycle
-  earlier, which is an RTL change not made in this pass (`top_cts_2`).
-- The scan ports' paths into the partitions in the functional mode: each
-  partition's `scan_in` reaches its first flop through 228 ps of hold
-  buffers, and with the port's budget of half the period the top has no
-  time left for its wire (-126 ps). The path carries data only in shift.
-- The top's global route leaves 162 overflow, 153 of it one long-wire net
-  (`net22263`) that runs on M3 across `u_pe3`, where M3 has no tracks. Its
-  first incremental route in `top_groute_1` had not ended after 80
-  minutes; the flow now gives it the congestion limit of the first route.
-  The top's routing, GDS and sign-off follow.
-- Its flow gives the partition's `scan_en` the functional input budget,
-  which placement met by 14 ps in the first build and missed by 195 ps in
-  the second, where repair after the tree recovered it.
-- Flat timing and the top's static IR drop have not run, since the top is
-  not routed, and the B0 timing ECO has not started (the partition misses
-  1.000 ns by 18.8 ps at the slow corner, by the ECO stage's own reading).
+  it. 489 gate endpoints and 1,299 register endpoints are short at 1.000
+  ns, by up to 116 and 82 ps (`top_cts_2`, which lists the ten worst
+  gates). No tree closes that: the enables need to come from registers a
+  cycle earlier, an RTL change not made in this pass.
+- The top's detailed route, ECO, GDS, views and sign-off, flat timing
+  across the hierarchy and the top's static IR drop: not run. The global
+  route's setup repair (at global-route parasitics, from -280.5 ps on
+  2,018 endpoints with the SDC from before the scan exception) had not
+  ended when this pass ended.
+- The B0 timing ECO: the ECO stage's setup part took the routed partition
+  from -18.8 to +0.3 ps at 1.000 ns with 17 swaps (`pe_b0_probe`), but B0
+  needs its own sign-off configuration, which does not exist yet.
+- The partition's flow gives `scan_en` the functional input budget, which
+  placement met by 14 ps in the first build and missed by 195 ps in the
+  second, where repair after the tree recovered it.
 - The locked planned cell counts are twice the specification's estimates,
   listed in `signoff/pending`.
 
@@ -127,7 +129,7 @@ Verilator, Icarus Verilog, rumur (Debian) for `make model`, and the
 | `make place-parse_engine`, `make place-mpp_top` | the flow through placement, databases under `build/LEVEL/` |
 | `make gds-parse_engine views-parse_engine`, `make gds-mpp_top views-mpp_top` | the flow to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, SDC, netlist) |
 | `make signoff` | both levels to GDS, `signoff run` at the partition and then at the top, and every own check with its failing case (hours) |
-| `make flat-timing`, `make latency`, `make check-floorplan-final-LEVEL` | own checks on the routed databases |
+| `make flat-timing`, `make latency`, `make check-floorplan-final-LEVEL`, `make scan-data-paths` | own checks on the routed databases |
 | `make xcheck` | four-state reset simulation in Icarus |
 
 Documents: `doc/plan.rst` (the design plan), `doc/interface.rst` (ports,
