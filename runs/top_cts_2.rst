@@ -146,3 +146,25 @@ Twenty of the 34 gates have copies short; the ten worst, by their worst copy::
     u_store/g_save[1].u_buffer/g_entry[1].u_low_gate       -56.1 ps   20 copies short
 
 These are the enables to take from registers in the RTL.
+
+Probe after: placeholders that match the gate's clock pin
+---------------------------------------------------------
+
+A gate copy's clock pin takes 2.06 fF and the placeholder flop's 0.45 fF, so in this build the tree
+builder sized the leaves with gates for a quarter of their final load: the leaf of the worst enable's
+launch drove 21 sinks and 41.4 fF in 106.7 ps, against 71.6 ps for a leaf of 20 sinks and 34.9 fF.
+The flow now gives each copy four placeholders, 0.54 um apart (at one place, the tree builder left
+some of them off the tree, and the probe stopped on a placeholder without a clock net). A probe of
+the tree alone (``CTS_PROBE=1``, flow after ``1f434bc``, 4 threads) gave::
+
+    placeholders: 4496 for 1124 gate copies
+    clock gates at the leaves: 1124 copies on 289 leaf nets
+    top registers at the slow corner before the balance: min 542.0 mean 607.7 max 690.9 ps over 14023 registers; gated: mean 616.0 over 11502; free: mean 569.8 over 2521
+    top registers at the slow corner after the balance: min 718.4 mean 784.1 max 867.3 ps over 14023 registers; gated: mean 792.4 over 11502; free: mean 746.2 over 2521
+    worst slack max -1341.6
+    worst slack min -199.9
+
+Against this build the spread of the registers' arrivals fell from 166 to 149 ps, and the gated
+registers' lead over the free ones from 67 to 46 ps; the worst setup before repair rose from -1,423
+to -1,342 ps and the worst hold fell from -177 to -200 ps. The stage with repair has not been run
+with it.
