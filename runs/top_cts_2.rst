@@ -165,6 +165,6 @@ the tree alone (``CTS_PROBE=1``, flow after ``1f434bc``, 4 threads) gave::
     worst slack min -199.9
 
 Against this build the spread of the registers' arrivals fell from 166 to 149 ps, and the gated
-registers' lead over the free ones from 67 to 46 ps; the worst setup before repair rose from -1,423
+registers' delay behind the free ones from 67 to 46 ps; the worst setup before repair rose from -1,423
 to -1,342 ps and the worst hold fell from -177 to -200 ps. The stage with repair has not been run
 with it.
