@@ -353,12 +353,12 @@ taken off the net while the tree is built and joined afterwards.
   splitting the gates into copies of at most 72 registers still left them 311 ps ahead on average.
   So each gate is split by location, by halving its registers' spread, into copies of at most 16
   registers (ICGx3 or ICGx4 by count), each of which drives its registers directly. While the tree is
-  built, each copy is stood in for by four placeholder registers beside its place, whose clock pins
-  together take about the copy's 2.06 fF; afterwards the copy takes the placeholders' leaf net. A copy
-  is then clocked with the leaf's registers and its own registers one gate delay later. The 34 gates
-  became 1,124 copies. With one placeholder a copy (``top_cts_2``, 124 leaf nets) the leaves with
-  gates came out up to 35 ps slower than the others; four took the spread of the registers' arrivals
-  from 166 to 149 ps in a probe of the tree alone. A probe that
+  built, each copy is stood in for by a placeholder register at its place; afterwards the copy takes
+  the placeholder's pin on the leaf net. A copy is then clocked with the leaf's registers and its own
+  registers one gate delay later. The 34 gates became 1,124 copies on 124 leaf nets. The placeholder's
+  clock pin takes 0.45 fF against the copy's 2.06, and leaves with gates came out up to 35 ps slower
+  than the others. Four placeholders a copy narrowed the registers' spread from 166 to 149 ps before
+  repair, but left setup at -228.5 ps after it against -123.4 ps, so the flow keeps one. A probe that
   hung the copies one level up instead loaded those nets with six gates a leaf and clocked
   everything under them later (gated registers 96 ps after the free ones, the latest at 959 ps).
 

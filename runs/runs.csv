@@ -21,4 +21,4 @@ top_cts_2,mpp_top,cts,-0.1234,-64.73,-0.0032,,not routed,,clock gates split into
 pe_signoff_3,parse_engine,signoff,0.0228,0.0,0.0041,0,pass (3 of 3 judged),5093,threshold-voltage ECO of 47adeb0 on the routed partition of pe_signoff_2 (one clock driver and three hold cells); every check passes; 0.60% IR drop; 31.1 mW
 pe_b0_probe,parse_engine,eco probe,0.0003,0.0,,,,,probe of the setup ECO of 806fd07 at 1.000 ns on the routed partition: 17 swaps took -18.8 ps to +0.3 ps at the slow corner; not signed off
 top_groute_2,mpp_top,global route,,,,0,not routed,,strip cells moved to the column channel's foot (8): overflow 162 to 0 after 10 congestion iterations; repair_design 891 buffers; setup repair from -280.5 ps (SDC before the scan exception)
-top_cts_probe_4,mpp_top,cts probe (tree alone),,,,,not routed,,four placeholders a gate copy: register arrivals 718-867 ps after the balance (spread 149 against 166); before repair setup -1.342 ns and hold -0.200 ns; record in top_cts_2
+top_cts_probe_4,mpp_top,cts,-0.2285,-101.59,0.0019,,not routed,,four placeholders a gate copy (c6b4ba3) in a folder of its own: spread 149 against 166 ps before repair; 4939 hold buffers; setup worse than top_cts_2 so the flow keeps one placeholder; record in top_cts_2

@@ -153,9 +153,9 @@ Probe after: placeholders that match the gate's clock pin
 A gate copy's clock pin takes 2.06 fF and the placeholder flop's 0.45 fF, so in this build the tree
 builder sized the leaves with gates for a quarter of their final load: the leaf of the worst enable's
 launch drove 21 sinks and 41.4 fF in 106.7 ps, against 71.6 ps for a leaf of 20 sinks and 34.9 fF.
-The flow now gives each copy four placeholders, 0.54 um apart (at one place, the tree builder left
-some of them off the tree, and the probe stopped on a placeholder without a clock net). A probe of
-the tree alone (``CTS_PROBE=1``, flow after ``1f434bc``, 4 threads) gave::
+A probe gave each copy four placeholders, 0.54 um apart (at one place, the tree builder left some of
+them off the tree, and the probe stopped on a placeholder without a clock net). Of the tree alone
+(``CTS_PROBE=1``, flow of ``c6b4ba3``, 4 threads) it gave::
 
     placeholders: 4496 for 1124 gate copies
     clock gates at the leaves: 1124 copies on 289 leaf nets
@@ -166,5 +166,18 @@ the tree alone (``CTS_PROBE=1``, flow after ``1f434bc``, 4 threads) gave::
 
 Against this build the spread of the registers' arrivals fell from 166 to 149 ps, and the gated
 registers' delay behind the free ones from 67 to 46 ps; the worst setup before repair rose from -1,423
-to -1,342 ps and the worst hold fell from -177 to -200 ps. The stage with repair has not been run
-with it.
+to -1,342 ps and the worst hold fell from -177 to -200 ps.
+
+The whole stage was then run with it (5 threads, in a folder of its own, with the functional SDC of
+``1f434bc``, so the scan ports' setup paths were already false)::
+
+    final |       3 |     707 |      112 |     18 |    44 |    +0.0% | -219.054 |   -17884.2 |   -97777.9 |   1651 | u_crypto/u_beat_gate/u_icg_split63/ENA
+    [INFO RSZ-0032] Inserted 4939 hold buffers.
+    worst slack max -228.5
+    tns max -101588.6
+    worst slack min 1.9
+
+Hold was met with 4,939 hold buffers (6,077 with one placeholder), but setup came out at -228.5 ps
+and -101.6 ns against -123.4 ps and -64.7 ns, the worst on a copy of ``u_crypto/u_beat_gate``, whose
+copies stood on 289 leaf nets instead of 124. The flow keeps one placeholder a copy; why the better
+balance before repair ends worse after it has not been traced.

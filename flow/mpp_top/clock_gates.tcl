@@ -112,43 +112,24 @@ foreach gate $gates {
 puts "clock gates: [llength $gates] split into [llength $gate_copies] ([join [lmap {m n} $sizes {list $n $m}] {, }])"
 
 # PLACEHOLDERS
-# Registers of the kit's smallest flop at the copy's place, on the copy's clock net. A gate's clock pin
-# takes 2.06 fF and a flop's 0.45, so each copy gets as many placeholders as match its pin, and the
-# tree builder sizes each leaf for the load that it will carry (top_cts_2 used one placeholder a copy,
-# and a leaf with gates came out up to 35 ps slower than one without).
+# A register of the kit's smallest flop, at the copy's place, on the copy's clock net. Its clock pin
+# takes 0.45 fF against the copy's 2.06. Four placeholders a copy matched the load and narrowed the
+# registers' spread before repair (166 to 149 ps), but after repair setup came out at -228.5 ps against
+# -123.4 with one (top_cts_2), so the flow keeps one.
 set placeholder_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
-proc clock_pin_cap {master} {
-    set pin [lindex [get_lib_pins -quiet */$master/CLK] 0]
-    if {$pin eq ""} {
-        error "no Liberty clock pin for $master"
-    }
-    return [get_property $pin capacitance]
-}
-set placeholder_cap [clock_pin_cap DFFHQNx1_ASAP7_75t_R]
 set placeholders {}
 set number 0
-set placeholder_count 0
 foreach clone $gate_copies {
     set clock_pin [$clone findITerm CLK]
     set clock_net [$clock_pin getNet]
-    set count [expr {max(1, int(round([clock_pin_cap [[$clone getMaster] getName]] / $placeholder_cap)))}]
-    set stand_ins {}
-    for {set k 0} {$k < $count} {incr k} {
-        set placeholder [odb::dbInst_create $block $placeholder_master gate_placeholder_${number}_$k]
-        # 0.54 um apart: with a copy's placeholders at one place, the tree builder left some of them
-        # off the tree (a probe stopped on a placeholder without a clock net).
-        lassign [$clone getLocation] x y
-        $placeholder setLocation [expr {$x + $k * 540}] $y
-        $placeholder setPlacementStatus PLACED
-        [$placeholder findITerm CLK] connect $clock_net
-        lappend stand_ins $placeholder
-        incr placeholder_count
-    }
+    set placeholder [odb::dbInst_create $block $placeholder_master gate_placeholder_$number]
+    $placeholder setLocation {*}[$clone getLocation]
+    $placeholder setPlacementStatus PLACED
+    [$placeholder findITerm CLK] connect $clock_net
     $clock_pin disconnect
-    lappend placeholders [list $clone $stand_ins]
+    lappend placeholders [list $clone $placeholder]
     incr number
 }
-puts "placeholders: $placeholder_count for [llength $gate_copies] gate copies"
 
 # The tree builder's clusters of up to 20 sinks, within 60 um
 set cts_cluster_options {-sink_clustering_size 20 -sink_clustering_max_diameter 60}

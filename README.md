@@ -75,10 +75,9 @@ Closed:
   copies of at most 16 registers that hang on the tree's leaves, and the
   partitions' branches are balanced against the partition's insertion.
   Hold came to -3.2 ps (from -81) and setup to -123.4 ps (from -183.9) at
-  1.000 ns. Since then each copy is stood in for by four placeholder
-  registers while the tree is built, to match its clock pin; a probe of the
-  tree alone took the registers' spread from 166 to 149 ps, and the stage
-  has not been run with it.
+  1.000 ns. Four placeholder registers a copy, to match its clock pin
+  while the tree is built, narrowed the registers' spread before repair
+  but left setup at -228.5 ps after it, so the flow keeps one (`top_cts_2`).
 - The top's global route (`top_groute_2`): 0 overflow, from 162, once the
   cells that repair had left in the strip below the bottom row move to the
   column channel's foot (one long-wire net ran across `u_pe3` on M3).
