@@ -57,3 +57,8 @@ after it, now held to the same iteration limit, ended, and setup repair had begu
 of the route's end (in ``top_groute_1`` the incremental route had not ended after 80 minutes). Setup repair at global-route parasitics started at -280.5 ps on 2,018
 endpoints, the worst at ``u_pe1/scan_in[3]``: the session read the SDC from before the scan
 exception of ``1f434bc``.
+It ended at -196.0 ps (``u_pe2/scan_in[0]``) with 1,843 endpoints short and a TNS of -71.2 ns,
+after 986 resizes (590 of them threshold-voltage swaps) and 200 buffers. Hold repair then started on
+1,075 endpoints, the worst at -79.1 ps (``u_cfg/u_cfg_access/addr[10]``, an ``SI`` pin). The stage
+had not written its database when this pass ended.
+
