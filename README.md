@@ -51,7 +51,8 @@ signoff/parse_engine.toml --record` gave SIGNOFF PASS with 27 checks passed
 (`pe_signoff_3`, figures in `runs/signoff.csv`), on the partition routed
 with the flow of `deacf00` and taken through the timing ECO of `47adeb0`.
 The top `mpp_top` is not signed off: it has been taken through its clock
-tree and global route, not yet through detailed routing. RTL freeze has not
+tree and routed globally with no overflow, but the routing stage's repairs
+had not finished when this pass ended, and it has no detailed route yet. RTL freeze has not
 been declared, because the top's clock-gate enables call for an RTL change.
 
 Closed:
