@@ -50,6 +50,28 @@ header buffers, save-buffer entries, holding registers, the write-back
 register and its copy, and the output queue) is clocked through a
 ``clock_gate`` instance in place of a load enable.
 
+A gate's enable must settle a setup time ahead of the gate's clock, which
+comes earlier than its registers' clock, so an enable that came through the
+tag check or from a port missed the 1.000 ns clock by up to 116 ps after the
+top's clock tree (``top_cts_2``). Where the bank can take any value while it
+is free, its gate instead opens in every cycle in which it is free, and the
+enable comes from registers:
+
+- the input registers of ``pkt_in`` and the crypto return, while their
+  ``tready`` is high (ready is high only when the register is empty or its
+  beat moves on in that cycle);
+- a header buffer's bytes 0 to 63 and tag, while the buffer is free;
+- a save-buffer entry's first half while it is under the write pointer and
+  not every entry is in use, and its second half while it is under the fill
+  pointer and not complete;
+- an output-queue entry while it is under the write pointer and the queue
+  is not full;
+- the copy of the write-back, in every cycle in which the write-back is
+  valid.
+
+The ports see no difference: each bank holds the same value whenever it is
+read.
+
 Ingress
 -------
 
@@ -137,7 +159,9 @@ The request queue drives ``crypto_req_*`` from its output register.
        free resume header buffer and a free mask-buffer entry, the ring marks
        the context resuming, word 8 is read (the state fetch), a mask-buffer
        entry is reserved for the tag and bytes 0 to 63 go into the header
-       buffer.
+       buffer. The mark (resuming, or failed) is written into the ring state
+       at the end of *r* + 1; in *r* + 1 the tag check and the release read
+       already see it.
    * - *r* + 1
      - Word 8 arrives. ``in_state`` is formed from ``tuser[8:1]`` and bits
        23:0 of the saved state word, and the saved mask is written into the
@@ -222,8 +246,12 @@ Release and output
    * - *q* + 2
      - ``vec_out_valid``
    * - *t*
-     - Vector taken on ``vec_out``. The head context is freed at the end of
-       the cycle and ``VECTOR_COUNT`` is pulsed.
+     - Vector taken on ``vec_out``. The head pointer advances at the end of
+       the cycle and ``VECTOR_COUNT`` is pulsed. The context's state is set
+       idle at the end of *t* + 1, so that the 128 state registers do not
+       wait for ``vec_out_ready``. In *t* + 1 it is still done or failed,
+       which changes nothing: the release pointer is ahead of the head, and
+       the tag check finds it not waiting either way.
 
 A handshake in cycle *t* frees an entry that the release logic can see in
 *t* + 1. The read issued then lands in the queue at the end of *t* + 2, while

@@ -212,10 +212,14 @@ Test plan
    * - ``crypto_errors``
      - Returns with the wrong lap, for a context never requested, duplicated
        while resuming, done and after release, a decrypt error, a return
-       while the request is held, then mixed traffic with reordered and
-       failed returns and stray tags.
+       while the request is held. Three rounds of three plain packets and
+       120 decrypt errors with ``vec_out_ready`` low until the returns are
+       consumed, which puts a failed context behind a full output on each of
+       the 128 contexts. Then mixed traffic with reordered and failed returns
+       and stray tags.
      - Drops and failures in ``DROP_COUNT`` and ``DECRYPT_COUNT``. A failed
-       packet leaves with its saved vector, cause 5 and ``resumed``.
+       packet leaves with its saved vector, cause 5 and ``resumed``, also
+       when it could not be released in the cycle of its tag check.
      - DR-10, Crypto return
    * - ``runts``
      - Runts cut inside the TCP data offset (44 and 46 bytes), the
@@ -403,8 +407,19 @@ Coverage and mutants
 Coverage and mutants are measured by the sign-off command on these runs.
 On the RTL of commit ``e2be0b2`` the runs reach 99.8% of lines and 99.0% of
 branches. With the tests added for the partition's draw (below), they catch
-30 of 30 of the top's drawn mutants and 18 of 20 in control logic. Coverage
-was not measured again after those tests were added.
+30 of 30 of the top's drawn mutants and 18 of 20 in control logic.
+
+The RTL change to the top's clock-gate enables (``doc/top_pipeline.rst``)
+moved the ring's tag-check marks a cycle later. Its first draw left a new
+survivor: the index compare of the failed mark stuck at 0, which leaves a
+failed context waiting whenever it cannot be released in the cycle after
+its tag check. The ``crypto_errors`` run now puts a decrypt error behind a
+full output on every context, and catches it. On that RTL (``signoff run
+--only lock,design,bench,coverage,mutants``, 3 jobs) the runs reach 99.8%
+of lines (926 of 928) and 99.0% of branches (403 of 407), and catch 29 of
+30 drawn mutants and 18 of 20 in control logic. The one survivor of the
+first draw is the extract table's ``ce_in`` below, whose proof ran out of
+time on the loaded machine.
 
 Two survivors are left, and we found no test that can show them at the
 ports:

@@ -806,6 +806,28 @@ module mpp_tb;
     if (sb.ring.drop_count != 6) fail($sformatf("bench: %0d drops counted, 6 intended", sb.ring.drop_count));
     if (sb.ring.decrypt_count != 2) fail("bench: decrypt errors not sent");
 
+    // Decrypt errors behind a full output. With no vector taken, three
+    // vectors fill the output register and its queue, so no failed context
+    // can be released in the cycle after its tag check, and each one must
+    // keep its mark in the ring state until the output moves. Three rounds
+    // put such a mark on every one of the 128 contexts.
+    u_crypto.latency = 10;
+    u_crypto.ready_percent = 100;
+    for (int round = 0; round < 3; round++) begin
+      u_sink.ready_percent = 0;
+      for (int i = 0; i < 3; i++) send(make.vlan_packet(1'b0, 96));
+      pkt_cycles(60);
+      for (int i = 0; i < 120; i++) begin
+        item = make.tunnel(78, 1'b1);
+        item.decrypt_error = 1'b1;
+        send(item);
+      end
+      wait_sent();
+      pkt_cycles(100);
+      u_sink.ready_percent = 100;
+      drain("decrypt errors behind a full output");
+    end
+
     // Mixed traffic, returns out of order, some failed, stray returns
     u_crypto.latency = 30;
     u_crypto.latency_spread = 80;

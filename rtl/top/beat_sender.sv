@@ -87,8 +87,10 @@ module beat_sender (
   end
 
   // HEADER METADATA
+  // The tag loads with the low bytes, in every cycle in which the buffer is
+  // free (see below).
   always_ff @(posedge clk) begin
-    if (load_low) begin
+    if (free) begin
       tag_held <= header_tag;
     end
     if (load_state) begin
@@ -101,9 +103,13 @@ module beat_sender (
   end
 
   // HEADER BYTES
+  // The low bytes load in every cycle in which the buffer is free, so that
+  // their gate's enable comes from registers and not through the tag check:
+  // a header is loaded only into a free buffer, and the buffer is no longer
+  // free in the cycle after.
   clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (load_low),
+    .enable    (free),
     .test_mode (test_mode),
     .gated_clk (low_clk)
   );

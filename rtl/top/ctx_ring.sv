@@ -52,6 +52,12 @@ module ctx_ring #(
   logic           check_lap;
   context_state_t check_state;
   context_state_t release_state;
+  logic           marked_resume;     // a tag check's mark, written a cycle later
+  logic           marked_fail;
+  logic [6:0]     marked_index;
+  logic           marked_here;       // the mark's context is the one checked now
+  logic           freed;             // the head's vector left a cycle ago
+  logic [6:0]     freed_index;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -74,20 +80,56 @@ module ctx_ring #(
 
   assign contexts_in_use = tail_tag - head_tag;
 
+  // TAG CHECK MARKS
+  // A tag check's outcome is written into the state a cycle later, so that
+  // the 128 state registers do not wait for the check. Until then nothing
+  // else writes that context, since it is waiting, and both reads below see
+  // the mark.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marked_resume <= 1'b0;
+      marked_fail   <= 1'b0;
+    end else begin
+      marked_resume <= check_resume;
+      marked_fail   <= check_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marked_index <= check_tag[6:0];
+  end
+
+  // FREED CONTEXT
+  // The head's context is set idle a cycle after its vector leaves, so that
+  // the state registers do not wait for vec_out_ready. In that cycle neither
+  // read below can name it: the release pointer is ahead of the head, and a
+  // done context is not waiting.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freed <= 1'b0;
+    end else begin
+      freed <= vector_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_index <= head_tag[6:0];
+  end
+
   // CONTEXT STATES
   always_ff @(posedge clk) begin
     for (int index = 0; index < 128; index++) begin
       if (rst) begin
         state[index] <= IDLE;
-      end else if (vector_taken && head_tag[6:0] == 7'(index)) begin
+      end else if (freed && freed_index == 7'(index)) begin
         state[index] <= IDLE;
       end else if (accept_valid && accept_index == 7'(index)) begin
         state[index] <= context_state_t'(accept_waiting ? WAITING : DONE);
       end else if (writeback_load && writeback_load_index == 7'(index)) begin
         state[index] <= DONE;
-      end else if (check_resume && check_tag[6:0] == 7'(index)) begin
+      end else if (marked_resume && marked_index == 7'(index)) begin
         state[index] <= RESUMING;
-      end else if (check_fail && check_tag[6:0] == 7'(index)) begin
+      end else if (marked_fail && marked_index == 7'(index)) begin
         state[index] <= FAILED;
       end
     end
@@ -96,15 +138,25 @@ module ctx_ring #(
   // TAG CHECK
   // A context in use took the head's lap bit if its index is not below the
   // head's, else the next lap's, so the lap is not stored.
+  // A context marked in the cycle before is no longer waiting.
   assign check_state   = state[check_tag[6:0]];
   assign check_lap     = check_tag[6:0] >= head_tag[6:0] ? head_tag[7] : !head_tag[7];
-  assign check_waiting = check_state == WAITING && check_lap == check_tag[7];
+  assign marked_here   = (marked_resume || marked_fail) && marked_index == check_tag[6:0];
+  assign check_waiting = check_state == WAITING && check_lap == check_tag[7] && !marked_here;
 
   // RELEASE
   assign release_ahead  = release_tag - head_tag;
   assign release_room   = release_ahead < 8'(OUTPUT_ENTRIES);
   assign release_index  = release_tag[6:0];
-  assign release_state  = state[release_tag[6:0]];
+  // A context marked failed in the cycle before is released as failed.
+  always_comb begin
+    if (marked_fail && marked_index == release_tag[6:0]) begin
+      release_state = FAILED;
+    end else begin
+      release_state = state[release_tag[6:0]];
+    end
+  end
+
   assign release_failed = release_state == FAILED;
   assign release_valid  = release_room && (release_state == DONE || release_state == FAILED);
 

@@ -192,7 +192,9 @@ module ctx_store #(
   // write still queued or on the macro pins. The read notes which queued
   // write holds its context, and that write replaces the macro data a cycle
   // later. A save stays put for that cycle even when it is written, but the
-  // write-back register may reload, so a write-back that is hit is copied.
+  // write-back register may reload, so the write-back is copied. It is copied
+  // in every cycle that it is valid, hit or not: the gate's enable then comes
+  // straight from a register, where the hit comes through the tag check.
   // A context has at most one queued write, since a write-back cancels the
   // save that it follows.
   assign source_valid[SOURCES-1]   = writeback_valid;
@@ -217,7 +219,7 @@ module ctx_store #(
 
   clock_gate u_writeback_gate (
     .clk       (clk),
-    .enable    (high_hit[SOURCES-1] || low_hit[SOURCES-1]),
+    .enable    (writeback_valid),
     .test_mode (test_mode),
     .gated_clk (writeback_clk)
   );

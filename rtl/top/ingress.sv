@@ -82,9 +82,13 @@ module ingress (
     end
   end
 
+  // The register loads in every cycle with pkt_in_tready high: ready is high
+  // only when the register is empty or its beat moves on in that cycle, and
+  // without tvalid the beat loaded is not valid. The gate's enable is then a
+  // register, where tvalid arrives late from its port.
   clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (pkt_in_tready),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );

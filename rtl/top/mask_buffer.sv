@@ -75,10 +75,17 @@ module mask_buffer #(
     end
   end
 
+  // Every entry that is not valid takes the tag in every cycle, so that the
+  // tag registers' enables come from registers and not through the tag
+  // check. A reservation goes to a free entry, which is valid after it.
   always_ff @(posedge clk) begin
     if (reserve) begin
-      written_index     <= free_index;
-      tag[free_index]   <= reserve_tag;
+      written_index <= free_index;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!valid[entry]) begin
+        tag[entry] <= reserve_tag;
+      end
     end
     if (write) begin
       mask[written_index] <= write_mask;

@@ -55,6 +55,9 @@ module output_queue #(
   end
 
   // OUTPUT REGISTER
+  // Its gate opens on from_queue or push_out. Both load from the queue while
+  // it holds an entry and from push_data while it is empty, so the choice
+  // comes from a register and not through out_ready.
   clock_gate u_out_gate (
     .clk       (clk),
     .enable    (from_queue || push_out),
@@ -63,7 +66,7 @@ module output_queue #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= from_queue ? queue[read_pointer] : push_data;
+    out_data <= queued != '0 ? queue[read_pointer] : push_data;
   end
 
   // QUEUE ENTRIES
@@ -71,9 +74,12 @@ module output_queue #(
     logic             entry_clk;
     logic [WIDTH-1:0] entry_bits;
 
+    // The entry under the write pointer loads push_data in every cycle while
+    // it is free, so that the gate's enable comes from registers and not
+    // through push and out_ready. A push into the queue moves the pointer on.
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push_queue && write_pointer == POINTER'(entry)),
+      .enable    (write_pointer == POINTER'(entry) && queued != ($clog2(QUEUED+1))'(QUEUED)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

@@ -121,16 +121,21 @@ module save_buffer #(
     logic [311:0] low_bits;
     logic [271:0] high_bits;
 
+    // Each half loads in every cycle in which it is free and next to be
+    // written, so that the gates' enables come from registers here, not from
+    // the engine's pins. The low half of the entry under the write pointer is
+    // free until its first beat, unless every entry is in use; the high half
+    // of the entry under the fill pointer is free until its second beat.
     clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (first_beat && write_pointer == POINTER'(entry)),
+      .enable    (write_pointer == POINTER'(entry) && used != (POINTER+1)'(ENTRIES)),
       .test_mode (test_mode),
       .gated_clk (low_clk)
     );
 
     clock_gate u_high_gate (
       .clk       (clk),
-      .enable    (second_beat && fill_pointer == POINTER'(entry)),
+      .enable    (fill_pointer == POINTER'(entry) && !complete[entry]),
       .test_mode (test_mode),
       .gated_clk (high_clk)
     );
