@@ -43,7 +43,11 @@ global_route -end_incremental -congestion_iterations $congestion_iterations {*}$
 estimate_parasitics -global_routing
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# GR_REPAIR_TNS is the share of failing endpoints that repair works on (repair_timing -repair_tns): all
+# of them unless a level sets less. At the top, with 2,018 endpoints short, the whole share took two
+# hours and left -196 ps (top_groute_2).
+set repair_tns [expr {[info exists ::env(GR_REPAIR_TNS)] ? $::env(GR_REPAIR_TNS) : 100}]
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 
 # HOLD REPAIR
 unset_case_analysis $test_pins
