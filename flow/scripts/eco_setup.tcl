@@ -32,13 +32,24 @@ proc setup_path_cells {path_end} {
     return $cells
 }
 
+# The swaps mend a design that is nearly met. A level short by more than the window is left as it is
+# for the flow's own repair, since each trial swap retimes the design: at the top, with over a thousand
+# endpoints short, the rounds would take hours and could not close the gap.
+set setup_window_ps 50
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 set fast_scene [sta::find_scene fast]
 set setup_swaps 0
 set share [slvt_share]
+set rounds 2
+set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+if {$worst_setup < -$setup_window_ps * 1e-12} {
+    puts [format "setup: worst slack %.1f ps at the slow corner, beyond the ECO's window of -%d ps; no setup swaps" \
+              [expr {$worst_setup * 1e12}] $setup_window_ps]
+    set rounds 0
+}
 puts [format "SLVT share before the setup swaps: %.1f%%" [expr {100 * $share}]]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     set path_ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     puts "setup round $round: [llength $path_ends] endpoints short at the slow corner"
     if {[llength $path_ends] == 0} break
