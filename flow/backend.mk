@@ -105,7 +105,7 @@ $(TOP)/cts.odb: $(TOP)/placed.odb flow/scripts/cts.tcl flow/mpp_top/clock_gates.
 	$(call openroad_stage,mpp_top,cts,$(BACKEND_ENV))
 
 $(TOP)/grouted.odb: $(TOP)/cts.odb flow/scripts/global_route.tcl flow/mpp_top/route_layers.tcl flow/mpp_top/route_fixes.tcl
-	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV) GR_REPAIR_TNS=10)
+	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV))
 
 $(TOP)/routed.odb: $(TOP)/grouted.odb flow/scripts/route.tcl
 	$(call openroad_stage,mpp_top,route,$(BACKEND_ENV))
