@@ -231,3 +231,10 @@ through an independent review yet, and each is covered by the run named.
      - Clock slew at the typical corner and hold at the fast corner in the
        partition; sign-off of the routed database.
      - ``pe_signoff_3``, sign-off
+   * - A top bank that may take any value while it is free loads in every
+       cycle in which it is free, and the ring writes a tag check's mark
+       and a freed context a cycle later, read through in that cycle.
+     - Clock-gate enables through the tag check or from ports missed
+       1.000 ns by up to 116 ps after the tree.
+     - ``top_cts_3``; ``crypto_errors`` (a failed context behind a full
+       output, on every context)
