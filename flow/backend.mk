@@ -112,7 +112,7 @@ $(TOP)/routed.odb: $(TOP)/grouted.odb flow/scripts/route.tcl
 
 # The top's ECO reads the routed partition's views, which sign-off reads too.
 $(TOP)/eco.odb: $(TOP)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_apply.tcl $(PE)/views.done
-	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_SETUP=1)
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast")
 	$(call openroad_stage,mpp_top,eco_apply)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco.odb flow/scripts/finish.tcl

@@ -2,9 +2,9 @@
 # Mends what routing leaves by swapping cells between the kit's threshold-voltage flavours, which
 # share one footprint and one set of pin shapes: no cell moves and no wire changes, so the routing
 # stays as it was signed off for DRC and LVS, and only the GDS is written again. It mends clock pins
-# over the slew limit at the typical corner (a faster leaf driver) and hold at the fast corner (slower
-# cells on the short path, as long as no setup path through them falls below zero or below where it
-# stood). Every corner is read from the routed layout's own extraction, one SPEF for each corner.
+# over the slew limit at the typical corner (a faster leaf driver) and hold at the fast corner, and at
+# the slow one where the level's rule asks (slower cells on the short path, as long as no setup path
+# through them falls below zero or below where it stood). Every corner is read from the routed layout's own extraction, one SPEF for each corner.
 # A repair that would need new cells (hold buffers) needs a routing round, which this stage does not do.
 #
 # This session only decides: it writes the changes to eco_changes.tcl, and eco_apply.tcl makes them on
@@ -148,9 +148,20 @@ dict for {name entry} $worst_by_net {
 puts "clock drivers resized: $resized"
 
 # HOLD
-# For each endpoint under the margin at the fast corner, the cells of its data path are tried one
+# For each endpoint under the margin at the hold corners, the cells of its data path are tried one
 # flavour slower, nearest the endpoint first; a swap stays if the endpoint's hold slack rose and no
-# setup path through the cell fell below zero or below where it stood.
+# setup path through the cell fell below zero or below where it stood. The hold corners are the fast
+# one unless the level's rule names more (ECO_HOLD_CORNERS): at the top, a port register clocked after
+# the mean arrival needs more hold delay at the slow corner than at the fast one (top_cts_3).
+set hold_corners [expr {[info exists ::env(ECO_HOLD_CORNERS)] ? $::env(ECO_HOLD_CORNERS) : "fast"}]
+proc worst_hold {} {
+    global hold_corners
+    set worst 1.0
+    foreach corner $hold_corners {
+        set worst [tcl::mathfunc::min $worst [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    }
+    return $worst
+}
 proc data_path_drivers {path_end} {
     set drivers {}
     set pins [[$path_end path] pins]
@@ -177,8 +188,8 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
 set hold_swaps 0
 set slow_scene [sta::find_scene slow]
 for {set round 1} {$round <= 3} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$hold_margin_ps}] -group_path_count 500 -endpoint_path_count 1]
-    puts "hold round $round: [llength $path_ends] endpoints under $hold_margin_ps ps at the fast corner"
+    set path_ends [find_timing_paths -path_delay min -scenes $hold_corners -slack_max [expr {$hold_margin_ps}] -group_path_count 500 -endpoint_path_count 1]
+    puts "hold round $round: [llength $path_ends] endpoints under $hold_margin_ps ps at the hold corners ($hold_corners)"
     if {[llength $path_ends] == 0} break
     # Paths are read before any swap, which retimes the design.
     set work {}

@@ -2,8 +2,8 @@
 # For each endpoint short of setup at the slow corner (functional mode, test pins at 0), the cells of
 # its data path are tried one flavour faster, nearest the endpoint first, and so is the endpoint's own
 # cell when it is a clock gate, whose setup and delay the flavour sets. A swap stays only where the
-# endpoint's setup slack rose, the worst hold slack at the fast corner did not fall below the margin
-# or below where it stood, and the level's SLVT share stays under 30% (its limit is 32%).
+# endpoint's setup slack rose, the worst hold slack at the hold corners (eco.tcl) did not fall below
+# the margin or below where it stood, and the level's SLVT share stays under 30% (its limit is 32%).
 set slvt_limit 0.30
 proc slvt_share {} {
     set cells 0
@@ -66,10 +66,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$faster eq ""} continue
             if {[string match *_SL $faster] && $share >= $slvt_limit} continue
             set setup_before [get_property $endpoint slack_max]
-            set hold_before [sta::worst_slack_scene $fast_scene min]
+            set hold_before [worst_hold]
             swap_master $inst $faster
             set setup_after [get_property $endpoint slack_max]
-            set hold_after [sta::worst_slack_scene $fast_scene min]
+            set hold_after [worst_hold]
             if {$setup_after <= $setup_before || ($hold_after < $hold_margin_ps * 1e-12 && $hold_after < $hold_before)} {
                 swap_master $inst $master
                 continue
