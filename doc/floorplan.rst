@@ -390,7 +390,14 @@ footprint and pins), so no cell moves and no wire changes:
 * for each endpoint under 8 ps of hold at the fast corner, the cells of its data path are tried one
   flavour slower, nearest the endpoint first, and a swap stays only where the endpoint's hold slack
   rose and no setup path through the cell fell below zero or below where it stood. The 8 ps cover
-  flat timing at the top, which reads hold inside a partition a few picoseconds worse.
+  flat timing at the top, which reads hold inside a partition a few picoseconds worse. At the top
+  the slow corner is a hold corner too: a port's budget counts from the registers' mean arrival,
+  and an input register on a gated branch, clocked after it, needed more hold delay at the slow
+  corner (108 ps) than at the fast one (56 ps) in ``top_cts_3``;
+* at the top, and only while the worst setup slack is within 50 ps of zero, the cells of each
+  failing setup path (and the clock gate at its end) are tried one flavour faster, and a swap stays
+  only where the endpoint's slack rose, hold at the hold corners stayed above the margin or where it
+  stood, and the SLVT share stays under 30%. A level short by more is left to the flow's repair.
 
 The session writes its decisions to ``eco_changes.tcl``, and ``eco_apply.tcl`` makes them on the
 routed database as it was read, in a session of its own: a database written from the session that
