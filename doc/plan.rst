@@ -213,18 +213,24 @@ of the outline from these figures is in the floorplan note
      - Cell area (um2)
    * - ``parse_engine``
      - 27,000
-     - 29,526
+     - 29,595
      - 5,325
-     - 4,081
+     - 4,097
    * - ``mpp_top`` without partitions
      - 16,000
-     - 45,901
-     - 13,518
-     - 6,685
+     - 54,467
+     - 14,142
+     - 7,508
 
+- Measured from Yosys's statistics after synthesis at the slow corner
+  (standard cells only; the SRAMs, register files and partitions are left
+  out), on the RTL of commit ``fafa3c8``. The first measurement, on the
+  first full RTL, gave 29,526 and 45,901: the top has since gained the
+  clock-gate copies and the registered enables (``top_cts_2``,
+  ``top_cts_3``).
 - The partition was measured with ``EXTRACTORS`` at 6, the accepted
   setting nearest the estimate. At 8 it had 31,782 cells.
-- The top is almost three times its estimate. Its flip-flops are the
+- The top is more than three times its estimate. Its flip-flops are the
   bulk: the 512-bit input and beat registers of ingress and ``crypto_if``,
   three save-buffer entries of 576 bits per first-pass engine, the merge
   holding registers and the output queue. The forwarding that the context
@@ -232,7 +238,7 @@ of the outline from these figures is in the floorplan note
   the macros) takes about 10,000 cells. None of it is padding, and the
   function keeps all of it.
 - Measured outline: each partition 217.67 x 88.29 um, the die
-  449.51 x 345.87 um (1.30:1), with a band of 145.1 um along the north
+  449.66 x 345.87 um (1.300:1), with a band of 145.1 um along the north
   edge. The band is taller than planned because the outline keeps 1.3:1
   with wider partitions. The extra height eases the band's east-west
   wiring.
