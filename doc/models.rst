@@ -107,7 +107,7 @@ Each decision below is a rule that the RTL must follow.
   that context, or from the write on the macro pins in that cycle, ahead of
   the macro. The model passes with this rule and with forwarding. Without
   forwarding it fails (counterexample 3). Marking on landing passes even
-  without forwarding (83,238 states), but we keep the earlier marking
+  without forwarding (83,238 states), but the design keeps the earlier marking
   because it lets a done context be read in the cycle after its write is
   accepted.
 * The crypto request of a save is queued when the ring marks the context

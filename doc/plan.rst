@@ -190,7 +190,7 @@ Memories
 That is 21 macros. Their Liberty is typical only, so they carry a 10%
 derate, and every figure that rests on them is an estimate. The kit ships
 no model for ``fakeram7_64x256`` and a model with the wrong ports for
-``fakeregfile_128x64``, so we use our own simulation models for all four
+``fakeregfile_128x64``, so the project uses its own simulation models for all four
 (``rtl/macros/``). A read of the address being written in the same cycle
 returns the old word, and the design never relies on it. All macro pins are
 on the left edge, on M4.

@@ -421,7 +421,7 @@ of lines (926 of 928) and 99.0% of branches (403 of 407), and catch 29 of
 first draw is the extract table's ``ce_in`` below, whose proof ran out of
 time on the loaded machine.
 
-Two survivors are left, and we found no test that can show them at the
+Two survivors are left, and no test has been found that can show them at the
 ports:
 
 - ``high_read`` and ``low_read`` of ``ctx_store`` stuck at 1 make the
@@ -464,7 +464,7 @@ before the tests below were added, and now catches 29 of 30 and 20 of 20.
    * - Beat counts of one header buffer while another is parsed
      - ``START`` at the probe with offset 31, back to back
 
-One survivor is left in the partition's draw, and we found no test that
+One survivor is left in the partition's draw, and no test has been found that
 shows it at the ports:
 
 - ``load`` stuck at 0 in the engine's response makes a ``LOAD`` answer in

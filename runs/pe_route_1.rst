@@ -10,7 +10,7 @@ Where the markers were
 ----------------------
 
 The first run stopped in the router's first pass at 90%, with 10,174 markers counted so far. Before
-the second run we looked for a cheap cause near the SRAMs, whose pins all sit on one M4 edge, but
+the second run, a cheap cause was looked for near the SRAMs, whose pins all sit on one M4 edge, but
 the global route has no overflow there. The second run writes the router's markers after every pass
 (``-drc_report_iter_step 1``). Of the 3,336 markers after the second pass, 14 lie within 3 um of a
 macro's pin edge, in strips that hold about 3% of the core. The rest are spread over the standard
