@@ -86,6 +86,37 @@ $(PE)/reports/%_timing_1041.rpt: $(PE)/%.odb flow/scripts/report_stage.tcl
 signoff-parse_engine: $(PE)/final.odb $(PE)/final.gds $(PE)/synth.v
 	$(SIGNOFF) run signoff/parse_engine.toml -j $(FLOW_THREADS) --out build/signoff/parse_engine
 
+# B0
+# The B0 clock (1.000 ns) by timing ECO on the signed-off A0 database: the ECO stage with its setup
+# swaps, started from a copy of the A0 final database in build/LEVEL/b0, which the sign-off's frozen
+# check compares with. Only flavours change, so the fill stands and only the GDS is written again.
+.PHONY: b0-parse_engine signoff-parse_engine-b0
+b0-parse_engine: $(PE)/b0/final.gds
+
+$(PE)/b0/final.odb $(PE)/b0/final.def $(PE)/b0/final.v &: $(PE)/final.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_apply.tcl
+	mkdir -p $(PE)/b0
+	cp $(PE)/final.odb $(PE)/b0/a0_final.odb
+	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) OUT=$(PE)/b0 CORNERS="slow typical fast" ECO_FROM=a0_final ECO_SETUP=1,eco_b0)
+	$(call openroad_stage,parse_engine,eco_apply,OUT=$(PE)/b0 ECO_FROM=a0_final ECO_TO=final,eco_apply_b0)
+
+$(PE)/b0/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	mkdir -p $(PE)/b0
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(PE_LEFS) --reference-dir $(PE)/b0
+
+$(PE)/b0/final.gds: $(PE)/b0/final.def $(PE)/b0/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=parse_engine \
+		-rd in_def=$(PE)/b0/final.def \
+		-rd in_files="$(PE_CELL_GDS)" \
+		-rd seal_file= \
+		-rd out_file=$@ \
+		-rd tech_file=$(PE)/b0/klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(PE)/logs/gds_b0.log 2>&1 || { tail -30 $(PE)/logs/gds_b0.log; exit 1; }
+
+signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
+	$(SIGNOFF) run signoff/parse_engine_b0.toml -j $(FLOW_THREADS) --out build/signoff/parse_engine_b0
+
 # TOP
 # The top starts on the placed partition's abstract and reads the routed partition's views once they exist.
 TOP := build/mpp_top

@@ -12,7 +12,9 @@
 # here came out with its wires rewritten (its DEF had a quarter of the wire lines, and nine M2 shapes
 # at scan flops went missing from the GDS, which sign-off's lvs found).
 source flow/scripts/corners.tcl
-read_stage routed
+# The start database: the routed one in the flow, the signed-off A0 database for the B0 ECO (ECO_FROM).
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+read_stage $eco_from
 set_layers
 set_flow_dont_use
 set block [ord::get_db_block]
