@@ -60,6 +60,31 @@ if {[info procs route_fixes] ne ""} {
     route_fixes
 }
 global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
+
+# HOLD AFTER THE ROUTE
+# The route after hold repair changes the wires that repair was judged on: at the top, hold repair
+# ended at -0.9 ps and the rerouted design read -29.5 ps (top_groute_4). The worst endpoints are
+# listed, and a level short of hold gets up to two more rounds of repair and route.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set worst_hold 1.0
+    foreach corner $corners {
+        set worst_hold [tcl::mathfunc::min $worst_hold [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    }
+    puts [format "hold after the route, round %d: %.1f ps (test pins free)" $round [expr {$worst_hold * 1e12}]]
+    if {$worst_hold >= 0} break
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    repair_timing -hold -hold_margin 10 -setup_margin 0
+    set_flow_dont_use
+    global_route -start_incremental
+    detailed_placement
+    if {[info procs route_fixes] ne ""} {
+        route_fixes
+    }
+    global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options
+}
 check_placement -verbose
 global_connect
 
