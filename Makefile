@@ -82,13 +82,16 @@ latency-bad:
 	grep -q 'limit 2' build/latency/bad.log
 
 # SCAN DATA PATHS
-# The proof behind the top's false setup paths from scan_in[15:0] in the functional mode: each port
-# reaches only scan flops' SI pins, whose SE pins follow scan_en (scripts/scan_data_paths.py).
+# The proof behind the top's false setup paths from scan_in[15:0] and to scan_out[15:0] in the
+# functional mode: each scan_in port reaches only scan flops' SI pins, whose SE pins follow scan_en, and
+# each scan_out port comes from a partition's scan_out, which an AND gate on test_mode holds at 0
+# (scripts/scan_data_paths.py).
 .PHONY: scan-data-paths scan-data-paths-cases
 scan-data-paths:
 	python3 scripts/scan_data_paths.py build/parse_engine/final.v build/mpp_top/final.v 0-15
 
-# A small good case must pass, and the bad one (a scan_in bit into a gate, an inverted SE) must fail.
+# A small good case must pass, and the bad ones (a scan_in bit into a gate, an inverted SE, ungated or
+# wrongly gated scan_out ports, a top scan_out from a top flop, a tied test_mode pin) must fail.
 scan-data-paths-cases:
 	mkdir -p build/scan_data_paths
 	python3 scripts/scan_data_paths.py tests/cases/scan_data_paths_pe_good.v tests/cases/scan_data_paths_top.v 0-1
@@ -96,6 +99,12 @@ scan-data-paths-cases:
 		> build/scan_data_paths/bad.log 2>&1
 	grep -q 'reaches AND2x2_ASAP7_75t_R g1 pin A' build/scan_data_paths/bad.log
 	grep -q 'follows scan_en inverted' build/scan_data_paths/bad.log
+	grep -q 'scan_out\[0\]: driven by SDFHx1_ASAP7_75t_R f0, not by a gate on test_mode' build/scan_data_paths/bad.log
+	grep -q 'gate g2 has no input that follows test_mode' build/scan_data_paths/bad.log
+	! python3 scripts/scan_data_paths.py tests/cases/scan_data_paths_pe_good.v tests/cases/scan_data_paths_top_bad.v 0-1 \
+		> build/scan_data_paths/top_bad.log 2>&1
+	grep -q 'scan_out\[1\]: driven by SDFHx1_ASAP7_75t_R f9 pin QN, not by a partition' build/scan_data_paths/top_bad.log
+	grep -q 'u_pe0 test_mode: driven by nothing' build/scan_data_paths/top_bad.log
 
 # IR-DROP FEEDS
 # Feed points of both levels, from the top's grid. Run again after the top's straps or the partitions move.

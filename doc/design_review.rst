@@ -226,6 +226,13 @@ through an independent review yet, and each is covered by the run named.
      - Each partition takes its ``scan_in`` through about 230 ps of hold
        delay, which left the top no time after the port's budget.
      - ``make scan-data-paths`` (proof on the final netlists); ``top_cts_2``
+   * - In the top's ``func`` mode the setup paths to ``scan_out[15:0]``
+       are false; hold stays.
+     - The partition's timing view times its ``scan_out`` from the last
+       scan flop, though ``test_mode`` holds it at 0: ``scan_out[11]`` was
+       109 ps short after the top's tree.
+     - ``make scan-data-paths`` (proof on the final netlists) and
+       ``make scan-data-paths-cases``
    * - The last misses of a routed level are mended by swapping cells
        between threshold-voltage flavours, with no new cell or wire.
      - Clock slew at the typical corner and hold at the fast corner in the

@@ -585,10 +585,29 @@ top's ``scan_en``. Any other load, an inverted or constant ``SE``, or a
 statement that the script cannot parse fails it. Hold on these paths stays
 timed.
 
-``make scan-data-paths-cases`` runs it on two small netlists in
-``tests/cases``: a good one must pass, and one in which a ``scan_in`` bit
-also reaches a gate and one ``SE`` pin follows ``scan_en`` inverted must
-fail with both findings. CI runs the cases. On the partition's final
-netlist and the top's placed netlist (the top has no final netlist yet) the
-check passed: each of the partition's four ``scan_in`` bits reaches one
-``SI`` pin, and each of the top's sixteen ports one partition pin.
+The same SDC makes the setup paths to ``scan_out[15:0]`` false. Each
+partition's ``scan_out`` port is its last scan flop ANDed with
+``test_mode``, which the ``func`` mode holds at 0, but the partition's
+timing view cannot carry that constant and times a path from the flop: in
+the probe of the top's tree on the RTL of ``fafa3c8`` it took 728 ps inside
+the partition and 300 ps across the top, and left ``scan_out[11]`` 109 ps
+short. The script proves this exception too: each of the partition's
+``scan_out`` ports must be driven, through buffers and inverters, by an AND
+gate with one input that follows ``test_mode`` with an even number of
+inversions, and each of the top's ports ``scan_out[15:0]`` must come through
+buffers from a partition's ``scan_out`` pin, on a partition whose
+``test_mode`` pin follows the top's ``test_mode``.
+
+``make scan-data-paths-cases`` runs it on small netlists in
+``tests/cases``: a good pair must pass; a partition in which a ``scan_in``
+bit also reaches a gate, one ``SE`` pin follows ``scan_en`` inverted, one
+``scan_out`` comes straight from a flop and the other's gate takes
+``scan_en`` must fail with all four findings; and a top whose
+``scan_out[1]`` comes from its own flop and whose partition has its
+``test_mode`` pin tied must fail with both. CI runs the cases. On the
+partition's final netlist and the top's placed netlist (the top has no
+final netlist yet) the first version of the check passed: each of the
+partition's four ``scan_in`` bits reaches one ``SI`` pin, and each of the
+top's sixteen ports one partition pin. With the ``scan_out`` part it passed
+on both placed netlists of this build (``make`` of the RTL of ``fafa3c8``):
+each of ``scan_out[15:0]`` comes from its partition's ``scan_out``.

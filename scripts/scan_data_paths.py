@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof behind the functional mode's false setup paths from the top's scan_in ports.
+"""Proof behind the functional mode's false setup paths from the top's scan_in ports and to its scan_out ports.
 
 In the functional mode scan_en is held at 0. The top's func.sdc makes the setup paths from the
 scan_in ports that feed the partitions false. That holds if each such port reaches nothing but scan
@@ -12,14 +12,21 @@ command line through the top's buffers to the partitions' scan_in pins (or to th
 and scan_en to every SE pin that it met, in both netlists. Any other load, a constant or inverted SE,
 or a netlist it cannot parse fails the check.
 
+The same script proves the false setup paths to the scan_out ports of the partitions' chains: each of
+the partition's scan_out ports is driven, through pass-through cells, by an AND gate with one input
+that follows test_mode with an even number of inversions, so that with test_mode at 0 it is constant;
+and each of the top's scan_out ports named comes, through the top's pass-through cells, from a
+partition's scan_out pin, on a partition whose test_mode pin follows the top's test_mode port.
+
 Usage: scan_data_paths.py PARTITION.v TOP.v PORTS
-PORTS is a range such as 0-15 of the top's scan_in bits.
+PORTS is a range such as 0-15 of the top's scan_in and scan_out bits.
 """
 
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+AND_GATE = re.compile(r"^AND2x")
 PASS_THROUGH = re.compile(r"^(BUFx|HB\d|INVx|INVxp)")
 INVERTING = re.compile(r"^INVx")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -170,6 +177,37 @@ def trace_back(module, net, port, failures, label):
         failures.append(f"{label}: follows {port} inverted")
 
 
+def trace_to_driver(module, net, failures, label):
+    """The first driver that is not a pass-through cell, as (cell, instance, pin), or None."""
+    seen = set()
+    while True:
+        if net in seen or net not in module.drivers:
+            failures.append(f"{label}: driven by {'nothing' if net not in module.drivers else 'a loop'} ({net})")
+            return None
+        seen.add(net)
+        cell, name, pin = module.drivers[net]
+        if not (cell == "assign" or PASS_THROUGH.match(cell)):
+            return cell, name, pin
+        net = module.pins_of[name]["A"][0]
+
+
+def check_gated_output(module, port, failures, label):
+    """The port comes from an AND gate with one input that follows test_mode."""
+    driver = trace_to_driver(module, port, failures, label)
+    if driver is None:
+        return
+    cell, name, pin = driver
+    if not AND_GATE.match(cell):
+        failures.append(f"{label}: driven by {cell} {name}, not by a gate on test_mode")
+        return
+    for input_pin in ("A", "B"):
+        trial = []
+        trace_back(module, module.pins_of[name][input_pin][0], "test_mode", trial, label)
+        if not trial:
+            return
+    failures.append(f"{label}: gate {name} has no input that follows test_mode")
+
+
 def main():
     if len(sys.argv) != 4:
         print(__doc__)
@@ -227,11 +265,38 @@ def main():
         pins = top.pins_of[name]
         trace_back(top, pins["scan_en"][0], "scan_en", failures, f"mpp_top {name} scan_en")
 
+    # SCAN OUTPUTS
+    out_width = partition.ports.get("scan_out", ("output", 0))[1]
+    if out_width == 0:
+        failures.append("parse_engine has no scan_out port")
+    for bit in range(out_width):
+        check_gated_output(partition, f"scan_out[{bit}]", failures, f"parse_engine scan_out[{bit}]")
+    print(f"parse_engine: {out_width} scan_out ports checked for their test_mode gate")
+    source_blocks = set()
+    for bit in range(low, high + 1):
+        label = f"mpp_top scan_out[{bit}]"
+        driver = trace_to_driver(top, f"scan_out[{bit}]", failures, label)
+        if driver is None:
+            continue
+        cell, name, pin = driver
+        if cell != "parse_engine" or pin != "scan_out":
+            failures.append(f"{label}: driven by {cell} {name} pin {pin}, not by a partition's scan_out")
+            continue
+        source_blocks.add(name)
+        print(f"{label}: from {name}/{pin}")
+    for name in sorted(source_blocks):
+        pins = top.pins_of[name]
+        if "test_mode" not in pins:
+            failures.append(f"mpp_top {name}: no test_mode connection")
+            continue
+        trace_back(top, pins["test_mode"][0], "test_mode", failures, f"mpp_top {name} test_mode")
+
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print("PASS every scan_in port named reaches only SI pins, whose SE pins follow scan_en")
+    print("PASS every scan_in port named reaches only SI pins, whose SE pins follow scan_en, and every"
+          " scan_out port named comes from a partition's scan_out, which test_mode gates")
     return 0
 
 
