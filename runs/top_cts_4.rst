@@ -4,7 +4,7 @@ Top clock tree, rebuilt on a new machine
 The machine of ``top_cts_3`` and ``top_groute_4`` was replaced, and with it every database. The
 whole flow was run again from the checkout: the partition from synthesis through its tree and its
 abstract (7 threads), and the top from synthesis through its tree (8 threads), ``make
-build/mpp_top/cts.odb``, on the RTL of ``fafa3c8`` and the flow of ``e3d2b74`` (the same synthesis,
+build/mpp_top/cts.odb``, on the RTL of ``fafa3c8`` and the flow of ``d252703`` (the same synthesis,
 placement and tree scripts as ``top_cts_3``). Stages: partition synthesis to placement 9 min, its
 tree 10 min; top synthesis 3 min, placement 23 min, tree 11 min.
 
