@@ -402,8 +402,28 @@ footprint and pins), so no cell moves and no wire changes:
 The session writes its decisions to ``eco_changes.tcl``, and ``eco_apply.tcl`` makes them on the
 routed database as it was read, in a session of its own: a database written from the session that
 had extracted the layout came out with its wires rewritten, which sign-off's ``lvs`` and ``routing``
-checks found (``pe_signoff_3``). A miss that needs new cells, such as a hold buffer, needs a routing
-round, which the stage does not make.
+checks found (``pe_signoff_3``).
+
+A miss that needs new cells gets them in a routing round after the swaps (``eco_route.tcl`` and
+``eco_route_apply.tcl``, in two sessions for the same reason): each endpoint still under the hold
+margin at the hold corners, read from a new extraction with the test pins free, gets one delay
+cell in front of its pin (``HB1xp67`` where the endpoint has 80 ps of setup room, ``BUFx2`` where
+it has 40), placed beside it while every other cell is locked. The nets on the new cells' pins lose
+their wires, the global router routes them incrementally and the detailed router routes what has
+no wires. A level with nothing under the margin goes through unchanged. In the rebuilt partition
+the swaps left 17 scan-flop ``SI`` pins under 8 ps at the fast corner (the worst -0.2 ps, which
+failed sign-off's ``slack`` in that build), fed straight from the flop before them, with no cell
+to swap.
+
+B0
+--
+
+B0 is the A0 database taken to 1.000 ns by the same ECO (``make b0-parse_engine``): a copy of the
+signed-off final database goes to ``build/parse_engine/b0``, the ECO stage runs on it with its
+setup swaps, and the swaps are applied to it, with the fill as it stood and a new GDS. Its sign-off
+configuration (``signoff/parse_engine_b0.toml``) times the functional mode at 1.000 ns
+(``PKT_PERIOD_PS``) and freezes the ports, logic, placement, clock tree, pins and outline and the
+wires of M1 to M6 against the A0 copy.
 
 Scan
 ----

@@ -2,7 +2,7 @@
 PE := build/parse_engine
 BACKEND_ENV := $(FLOW_ENV)
 
-.PRECIOUS: $(PE)/cts.odb $(PE)/grouted.odb $(PE)/routed.odb $(PE)/eco.odb $(PE)/final.odb
+.PRECIOUS: $(PE)/cts.odb $(PE)/grouted.odb $(PE)/routed.odb $(PE)/eco.odb $(PE)/eco_route.odb $(PE)/final.odb
 .PHONY: cts-parse_engine route-parse_engine final-parse_engine gds-parse_engine views-parse_engine timing-parse_engine signoff-parse_engine
 
 cts-parse_engine: $(PE)/cts.odb $(PE)/reports/cts_timing_1000.rpt $(PE)/reports/cts_timing_1041.rpt
@@ -31,8 +31,15 @@ $(PE)/eco.odb: $(PE)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
 	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) CORNERS="slow typical fast")
 	$(call openroad_stage,parse_engine,eco_apply)
 
+# HOLD DELAY CELLS
+# What the swaps leave short of hold gets delay cells and a routing round (eco_route.tcl decides,
+# eco_route_apply.tcl changes and routes).
+$(PE)/eco_route.odb: $(PE)/eco.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_apply.tcl
+	$(call openroad_stage,parse_engine,eco_route,$(BACKEND_ENV) CORNERS="slow fast")
+	$(call openroad_stage,parse_engine,eco_route_apply)
+
 # FILL AND FINAL DATABASE
-$(PE)/final.odb $(PE)/final.def $(PE)/final.v &: $(PE)/eco.odb flow/scripts/finish.tcl
+$(PE)/final.odb $(PE)/final.def $(PE)/final.v &: $(PE)/eco_route.odb flow/scripts/finish.tcl
 	$(call openroad_stage,parse_engine,finish,$(BACKEND_ENV))
 
 # GDS
@@ -121,7 +128,7 @@ signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
 # The top starts on the placed partition's abstract and reads the routed partition's views once they exist.
 TOP := build/mpp_top
 
-.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/eco.odb $(TOP)/final.odb
+.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/eco.odb $(TOP)/eco_route.odb $(TOP)/final.odb
 .PHONY: cts-mpp_top route-mpp_top final-mpp_top gds-mpp_top views-mpp_top timing-mpp_top signoff-mpp_top
 
 cts-mpp_top: $(TOP)/cts.odb
@@ -146,7 +153,11 @@ $(TOP)/eco.odb: $(TOP)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tc
 	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast")
 	$(call openroad_stage,mpp_top,eco_apply)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco.odb flow/scripts/finish.tcl
+$(TOP)/eco_route.odb: $(TOP)/eco.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_apply.tcl
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow fast" PARTITION_VIEWS=$(PE) ECO_HOLD_CORNERS="slow fast")
+	$(call openroad_stage,mpp_top,eco_route_apply,PARTITION_VIEWS=$(PE))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco_route.odb flow/scripts/finish.tcl
 	$(call openroad_stage,mpp_top,finish,$(BACKEND_ENV))
 
 # The partition's GDS is merged in, with its SRAMs still empty cells.

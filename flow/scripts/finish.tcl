@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
-read_stage eco
+# The routed database after the ECO's swaps and its delay cells
+read_stage eco_route
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so this check can only confirm that.

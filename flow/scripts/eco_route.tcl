@@ -1,0 +1,76 @@
+# HOLD ECO WITH A ROUTING ROUND: THE DECISIONS
+# Hold misses that the flavour swaps of eco.tcl cannot mend (a scan flop's SI pin fed straight from
+# the flop before it has no cell to swap) get a delay cell at the endpoint, on the routed database
+# after those swaps (eco.odb). Hold is read at the hold corners (ECO_HOLD_CORNERS, as in eco.tcl) with
+# the routed layout's own extraction and the test pins free, so that shift paths count; the setup
+# room is read at the slow corner in the same state, so shift paths count there too.
+#
+# Like eco.tcl, this session only decides: it writes eco_route_changes.tcl, and eco_route_apply.tcl
+# makes the changes and routes them in a session of its own, on the database as it was read.
+source flow/scripts/corners.tcl
+read_stage eco
+set_layers
+set_flow_dont_use
+
+set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+set hold_corners [expr {[info exists ::env(ECO_HOLD_CORNERS)] ? $::env(ECO_HOLD_CORNERS) : "fast"}]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/eco_route.spef
+}
+file delete $out/eco_route.spef
+set ::clock_tree_built 1
+read_constraints
+
+# DELAY CELLS
+# The longer delay cell where the endpoint's setup room allows it, else a small buffer. Each adds
+# some 10 to 20 ps at the fast corner; a miss that needs more is listed and left for the flow.
+set cells {
+    {HB1xp67_ASAP7_75t_R 80}
+    {BUFx2_ASAP7_75t_R 40}
+}
+set short [find_timing_paths -path_delay min -scenes $hold_corners -slack_max $hold_margin_ps -group_path_count 1000 -endpoint_path_count 1]
+puts "hold endpoints under $hold_margin_ps ps at the hold corners ($hold_corners): [llength $short]"
+# The path ends are read out before any other query, which would retime the design and free them.
+set endpoints {}
+foreach path_end $short {
+    lappend endpoints [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+}
+set changes {}
+set index 0
+foreach endpoint $endpoints {
+    lassign $endpoint name hold_ps
+    # A path end gives its slack in seconds, a pin's property in the SDC's unit (ps).
+    set setup_ps [get_property [get_pins $name] slack_max]
+    if {$hold_margin_ps - $hold_ps > 20} {
+        puts [format "  %-70s hold %7.1f ps: needs more than one delay cell; left" $name $hold_ps]
+        continue
+    }
+    set chosen ""
+    foreach entry $cells {
+        lassign $entry cell room_ps
+        if {$setup_ps >= $room_ps} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: no room for a delay cell; left" $name $hold_ps $setup_ps]
+        continue
+    }
+    incr index
+    lappend changes [list eco_hold_cell $name $chosen eco_hold_$index]
+    puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: %s" $name $hold_ps $setup_ps $chosen]
+}
+
+set file [open $out/eco_route_changes.tcl w]
+puts $file "# Written by flow/scripts/eco_route.tcl: delay cells for eco_route_apply.tcl"
+foreach change $changes {
+    puts $file $change
+}
+close $file
+puts "ECO delay cells: [llength $changes], in $out/eco_route_changes.tcl"

@@ -1,0 +1,95 @@
+# HOLD ECO WITH A ROUTING ROUND: THE CHANGES
+# Makes the changes of eco_route.tcl on the routed database after the flavour swaps (eco.odb), as it
+# was read. Each delay cell goes in front of its endpoint's pin, beside it; every other cell is
+# locked while the new ones are legalized. The nets whose pins changed lose their wires, the global
+# router routes them again incrementally, and the detailed router routes what has no wires, leaving
+# every other net as it was. With no change, the database is written as it was read.
+source flow/scripts/corners.tcl
+read_stage eco
+set_layers
+set block [ord::get_db_block]
+
+set changes {}
+set source [open $out/eco_route_changes.tcl]
+foreach line [split [read $source] \n] {
+    if {[string match eco_hold_cell* $line]} {
+        lappend changes $line
+    }
+}
+close $source
+if {[llength $changes] == 0} {
+    puts "no ECO delay cell: the database is written unchanged"
+    write_db $out/eco_route.odb
+    return
+}
+
+global_route -start_incremental
+
+set new_cells {}
+proc eco_hold_cell {pin_name cell name} {
+    global block new_cells
+    set pin [get_pins $pin_name]
+    if {$pin eq ""} {
+        error "ECO delay cell for $pin_name, which the database does not hold"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    # insert_buffer appends a number to the names that it is given, and returns the new cell.
+    set created [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+    set inst [sta::sta_to_db_inst $created]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "insert_buffer made no cell for $pin_name"
+    }
+    lappend new_cells $inst
+    puts "[$inst getName] ($cell) in front of $pin_name"
+}
+foreach change $changes {
+    eval $change
+}
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# WIRES
+set touched [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route \
+    -output_drc $out/reports/eco_route_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO's route"
+}
+write_db $out/eco_route.odb
