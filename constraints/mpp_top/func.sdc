@@ -104,16 +104,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # delay, which leaves the top no time after the port's budget (top_cts_2). The setup paths from these
 # ports are false here and timed in shift; their hold checks stay.
 set_false_path -setup -from $partition_scan_inputs
-# Each partition's scan_out ports come from AND gates on test_mode, which this mode holds at 0, and
-# scan_out[15:0] of the top come from them through buffers (make scan-data-paths proves both on the
-# final netlists). The partition's timing view cannot carry the constant, so it times a path from
-# its last scan flop: 728 ps inside the partition and 300 ps across the top left scan_out[11] 109 ps
-# short (probe of the top's tree on the RTL of fafa3c8). The setup paths to these ports are false
-# here and timed in shift; their hold checks stay.
+
+# The scan ports of the partitions' chains, as outputs
 set partition_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend partition_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
+# Each partition's scan_out ports come from AND gates on test_mode, which this mode holds at 0, and
+# scan_out[15:0] of the top come from them through buffers (make scan-data-paths proves both on the
+# final netlists). The partition's timing view cannot carry the constant, so it times a path from
+# its last scan flop: 728 ps inside the partition and 300 ps across the top left scan_out[11] 109 ps
+# short (top_cts_4). The setup paths to these ports are false
+# here and timed in shift; their hold checks stay.
 set_false_path -setup -to $partition_scan_outputs
 
 # scan_en and test_mode reach the registers of both clocks.
