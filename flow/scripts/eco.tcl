@@ -226,6 +226,75 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "hold swaps: $hold_swaps"
 
+# HOLD AT THE CLOCKS
+# An endpoint still below zero whose data path has no cell to swap (a scan flop's SI pin fed straight
+# from the flop before it: pe_signoff_4) is mended at its clocks: the driver of the launching
+# register's clock pin one flavour slower, or that of the capturing register one flavour faster. A
+# swap stays only where the endpoint's hold rose, the worst hold at the hold corners did not fall,
+# and neither the worst setup slack nor the total negative setup slack at the slow corner (test pins
+# at 0) fell.
+proc setup_state {} {
+    set test_pins [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $test_pins
+    set scene [sta::find_scene slow]
+    set state [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max]]
+    unset_case_analysis $test_pins
+    return $state
+}
+# The kit's registers take their clock on pin CLK.
+proc clock_driver {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return ""
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return ""
+    }
+    return [$driver getInst]
+}
+set clock_swaps 0
+set path_ends [find_timing_paths -path_delay min -scenes $hold_corners -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+set work {}
+foreach path_end $path_ends {
+    set pins [[$path_end path] pins]
+    set capture [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+    set launch [sta::sta_to_db_inst [[lindex $pins end] instance]]
+    lappend work [list [get_full_name [$path_end pin]] $launch $capture]
+}
+puts "endpoints below zero after the swaps: [llength $work]"
+foreach item $work {
+    lassign $item endpoint_name launch capture
+    set endpoint [get_pins $endpoint_name]
+    foreach {inst step} [list $launch -1 $capture 1] {
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set driver [clock_driver $inst]
+        if {$driver eq ""} continue
+        set master [[$driver getMaster] getName]
+        set other [flavour_master $master $step]
+        if {$other eq ""} continue
+        set hold_before [get_property $endpoint slack_min]
+        set worst_before [worst_hold]
+        lassign [setup_state] setup_before tns_before
+        swap_master $driver $other
+        set hold_after [get_property $endpoint slack_min]
+        set worst_after [worst_hold]
+        lassign [setup_state] setup_after tns_after
+        if {$hold_after <= $hold_before || $worst_after < $worst_before || $setup_after < $setup_before || $tns_after < $tns_before} {
+            swap_master $driver $master
+            continue
+        }
+        incr clock_swaps
+        puts "hold at the clock: [$driver getName] $master to $other, $endpoint_name from $hold_before to $hold_after"
+        if {$hold_after >= 0} break
+    }
+}
+puts "clock swaps for hold: $clock_swaps"
+
 # RESULT
 # The wires are unchanged, so the extraction stands.
 report_eco after

@@ -12,7 +12,10 @@ read_stage eco
 set_layers
 set_flow_dont_use
 
-set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+# Only real misses get delay cells (ECO_ROUTE_HOLD_MARGIN_PS, 0 unless set): a routing round reroutes
+# the whole level's detailed route, and in the rebuilt partition one stopped 40 minutes in with
+# DRT-1231 (pins of untouched nets without an access point) after 17 cells went in at an 8 ps margin.
+set hold_margin_ps [expr {[info exists ::env(ECO_ROUTE_HOLD_MARGIN_PS)] ? $::env(ECO_ROUTE_HOLD_MARGIN_PS) : 0}]
 set hold_corners [expr {[info exists ::env(ECO_HOLD_CORNERS)] ? $::env(ECO_HOLD_CORNERS) : "fast"}]
 
 # PARASITICS
