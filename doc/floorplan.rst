@@ -394,6 +394,11 @@ footprint and pins), so no cell moves and no wire changes:
   the slow corner is a hold corner too: a port's budget counts from the registers' mean arrival,
   and an input register on a gated branch, clocked after it, needed more hold delay at the slow
   corner (108 ps) than at the fast one (56 ps) in ``top_cts_3``;
+* an endpoint still below zero whose data path has no cell to swap (a scan flop's ``SI`` pin fed
+  straight from the flop before it) gets the driver of its capturing register's clock one flavour
+  faster, or that of its launching register one flavour slower; a swap stays only where the
+  endpoint's hold rose and neither the worst hold nor the worst or total setup slack fell. In the
+  rebuilt partition one leaf driver (``BUFx8``, R to L) took its one miss from -0.17 to +5.5 ps;
 * at the top, and only while the worst setup slack is within 50 ps of zero, the cells of each
   failing setup path (and the clock gate at its end) are tried one flavour faster, and a swap stays
   only where the endpoint's slack rose, hold at the hold corners stayed above the margin or where it
@@ -405,15 +410,16 @@ had extracted the layout came out with its wires rewritten, which sign-off's ``l
 checks found (``pe_signoff_3``).
 
 A miss that needs new cells gets them in a routing round after the swaps (``eco_route.tcl`` and
-``eco_route_apply.tcl``, in two sessions for the same reason): each endpoint still under the hold
-margin at the hold corners, read from a new extraction with the test pins free, gets one delay
+``eco_route_apply.tcl``, in two sessions for the same reason): each endpoint still below zero (or
+under ``ECO_ROUTE_HOLD_MARGIN_PS``) at the hold corners, read from a new extraction with the test pins free, gets one delay
 cell in front of its pin (``HB1xp67`` where the endpoint has 80 ps of setup room, ``BUFx2`` where
 it has 40), placed beside it while every other cell is locked. The nets on the new cells' pins lose
 their wires, the global router routes them incrementally and the detailed router routes what has
-no wires. A level with nothing under the margin goes through unchanged. In the rebuilt partition
-the swaps left 17 scan-flop ``SI`` pins under 8 ps at the fast corner (the worst -0.2 ps, which
-failed sign-off's ``slack`` in that build), fed straight from the flop before them, with no cell
-to swap.
+no wires. A level with nothing under the margin goes through unchanged. Its first use, on the rebuilt
+partition with an 8 ps margin, put 17 delay cells at scan-flop ``SI`` pins, and its detailed route
+rerouted the whole partition and stopped in its third pass, 40 minutes in, with DRT-1231 on the
+``SE`` pins of two flops whose nets it had not touched. Since the clock-driver swap above mends
+such a miss without a new cell, the round now acts on real misses only.
 
 B0
 --
