@@ -20,7 +20,7 @@ close $source
 if {[llength $changes] == 0} {
     puts "no ECO delay cell: the database is written unchanged"
     write_db $out/eco_route.odb
-    return
+    exit 0
 }
 
 global_route -start_incremental
