@@ -41,7 +41,9 @@ set_case_analysis 0 $test_pins
 set fast_scene [sta::find_scene fast]
 set setup_swaps 0
 set share [slvt_share]
-set rounds 2
+# Two rounds left the rebuilt partition one endpoint 5.8 ps short of 1.000 ns after 8 swaps (B0 ECO of
+# pe_signoff_5); each round reads the endpoints still short again.
+set rounds 4
 set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
 if {$worst_setup < -$setup_window_ps * 1e-12} {
     puts [format "setup: worst slack %.1f ps at the slow corner, beyond the ECO's window of -%d ps; no setup swaps" \
