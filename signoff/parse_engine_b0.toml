@@ -74,3 +74,9 @@ reason = "the engine takes the header's end from in_len, and of the state word i
 [power]
 # The macros' fixed power draws the most current at 0.63 V, and leakage at 100 C is about seven times typical.
 corner = "SS"
+
+# B0 may touch at most 5% of the level's instances over all its ECO rounds.
+[[goal]]
+figure = "eco_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 5
