@@ -115,7 +115,8 @@ run that shows the fix. Bench runs are named by their ``+test`` argument.
      - A0 repaired at 1.0416 ns leaves B0 about 15 ps short at 1.0 GHz.
      - moderate
      - A0 repairs against 1.000 ns through global route.
-     - routed A0 timed at 1.000 ns
+     - routed A0 timed at 1.000 ns (partition -12.7 ps, ``pe_signoff_5``);
+       B0 ECO and its sign-off (``pe_b0_1``)
    * - DR-16
      - The estimates left out scan flop area.
      - moderate
