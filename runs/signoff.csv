@@ -28,3 +28,33 @@ parse_engine,setup_slack_ns,0.022801
 parse_engine,synth_cells,29526
 parse_engine,timed_endpoints,23122
 parse_engine,wire_length_um,263520
+parse_engine_b0,bench_ahb_longest_wait,10
+parse_engine_b0,bench_backlog_max,31
+parse_engine_b0,bench_cycles,27704
+parse_engine_b0,bench_mpps,480
+parse_engine_b0,bench_mpps_resume,480
+parse_engine_b0,bench_pkt_in_stalls_with_pauses,0
+parse_engine_b0,bench_request_delay,15
+parse_engine_b0,bench_resume_latency,15
+parse_engine_b0,bench_resume_latency_2_transitions,12
+parse_engine_b0,bench_resume_latency_3_transitions,13
+parse_engine_b0,bench_resume_latency_4_transitions,15
+parse_engine_b0,bench_vectors,7800
+parse_engine_b0,bench_vectors_back_to_back,4
+parse_engine_b0,bench_vectors_new_graph,11
+parse_engine_b0,bench_vectors_old_graph,61
+parse_engine_b0,bench_workload_end_ns,19061.3
+parse_engine_b0,bench_workload_start_ns,12811.7
+parse_engine_b0,cell_area_um2,5146.67
+parse_engine_b0,core_area_um2,18562.2
+parse_engine_b0,die_area_um2,19218.4
+parse_engine_b0,eco_touched_pct,0.0290444
+parse_engine_b0,excepted_endpoints,0
+parse_engine_b0,exceptions,4
+parse_engine_b0,hold_slack_ns,0.003529
+parse_engine_b0,period_ns,1
+parse_engine_b0,power_mw,31.892
+parse_engine_b0,setup_slack_ns,0.000707
+parse_engine_b0,synth_cells,29595
+parse_engine_b0,timed_endpoints,23122
+parse_engine_b0,wire_length_um,266184

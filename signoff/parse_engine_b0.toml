@@ -74,6 +74,8 @@ reason = "the engine takes the header's end from in_len, and of the state word i
 [power]
 # The macros' fixed power draws the most current at 0.63 V, and leakage at 100 C is about seven times typical.
 corner = "SS"
+# The workload run at B0's period
+workload = "test=workload,seed=1 +period_ns=1.0"
 
 # B0 may touch at most 5% of the level's instances over all its ECO rounds.
 [[goal]]
