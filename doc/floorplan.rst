@@ -429,7 +429,9 @@ signed-off final database goes to ``build/parse_engine/b0``, the ECO stage runs 
 setup swaps, and the swaps are applied to it, with the fill as it stood and a new GDS. Its sign-off
 configuration (``signoff/parse_engine_b0.toml``) times the functional mode at 1.000 ns
 (``PKT_PERIOD_PS``) and freezes the ports, logic, placement, clock tree, pins and outline and the
-wires of M1 to M6 against the A0 copy.
+wires of M1 to M6 against the A0 copy. A goal holds the ECO to 5% of the instances, and the power
+workload runs the bench at 1.000 ns (``+period_ns=1.0``). In ``pe_b0_1`` ten swaps took the
+partition from -12.7 to +0.7 ps, touching 0.03% of its instances.
 
 Scan
 ----

@@ -34,7 +34,7 @@ derate), so every slack is an estimate. The partition is signed off
 | target | specification | measured | run |
 |---|---|---|---|
 | packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS); top after global route, at 1.000 ns: setup -36.3 ps on nine crypto-return port paths, hold -13.0 ps in the stage (-51.3 ps read from its guides); not detail-routed | `pe_signoff_5`, `top_groute_5` |
-| packet clock, B0 | 1.0 GHz by timing ECO | B0_PARTITION | `pe_b0_1` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS); top not routed | `pe_b0_1` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
 | SLVT cells | at most 32% per level | partition 18.4% (signed off), top 21.1% (after its clock tree, `top_cts_3`) | `make vt-share-parse_engine VT_STAGE=final` |
@@ -53,7 +53,10 @@ derate), so every slack is an estimate. The partition is signed off
 
 The partition `parse_engine` is signed off at A0: `signoff run
 signoff/parse_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
-rebuilt partition (`pe_signoff_5`). B0_STATUS The top `mpp_top` is not
+rebuilt partition (`pe_signoff_5`). It is signed off at B0 too: `signoff
+run signoff/parse_engine_b0.toml` gave SIGNOFF PASS with 29 checks passed
+at 1.000 ns, on a copy of that database after the B0 ECO, frozen against
+it (`pe_b0_1`). The top `mpp_top` is not
 signed off: on the RTL of `fafa3c8` it has been rebuilt through its clock
 tree and global route with no overflow (`top_cts_4`, `top_groute_5`); its
 detailed route, ECO, GDS and sign-off have not been run. RTL freeze has not
@@ -75,9 +78,11 @@ Closed:
   build its one hold miss (a scan flop's `SI` pin at -0.17 ps, fed straight
   from the flop before it, `pe_signoff_4`) was mended by the capturing
   leaf's clock driver one flavour faster (+3.5 ps after).
-- The B0 stage (`make b0-parse_engine`) and its sign-off configuration
-  (`signoff/parse_engine_b0.toml`: 1.000 ns, with placement, logic and wires
-  frozen against the A0 database).
+- The partition's B0 (`pe_b0_1`): `make b0-parse_engine` runs the ECO's
+  setup swaps on a copy of the signed-off A0 database (10 swaps, setup from
+  -12.7 to +0.7 ps at 1.000 ns), and `signoff/parse_engine_b0.toml` signs
+  it off at 1.000 ns with placement, logic and wires frozen against the A0
+  copy and a goal of at most 5% of instances touched (0.03%).
 - A routing round for hold delay cells after the swaps
   (`flow/scripts/eco_route.tcl`), for misses that no swap reaches; it acts
   only on real misses, since its first use (17 cells at an 8 ps margin)
@@ -106,6 +111,8 @@ Open:
 - The top's detailed route, ECO, GDS, views and sign-off, flat timing
   across the hierarchy and the top's static IR drop: not run on this RTL.
   The rebuilt top's global route (`top_groute_5`) is the start for them.
+- B0 at the top: the partition's B0 views, the top's B0 ECO and its
+  sign-off configuration wait for the routed top.
 - The top's crypto return: its `tdata` and `tkeep` ports into the input
   register of `u_crypto` are 36.3 ps short of setup at 1.000 ns and, on the
   `tkeep` bits, 13.0 ps short of hold at the fast corner, after the global
