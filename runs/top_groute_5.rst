@@ -57,6 +57,15 @@ grid, and the register files' clock pins hang on short branches off the leaves w
 differs most. Which of the two is nearer the routed layout's extraction is not known until the
 detailed route.
 
-Not taken further in this pass: the detailed route of this database was not started, since the
-partition's ECO and two sign-off runs used the machine's cores and the pass ended before a route
-of the top (two hours or more) could finish.
+Detailed route, started
+-----------------------
+
+``make build/mpp_top/routed.odb`` (8 threads, with the stages before it held as they were) was
+started on this database while the partition's sign-off runs used the other cores. Its pin access
+took 4 min and its first pass 30 min, and it was still in its second pass when this pass ended::
+
+    [INFO DRT-0199]   Number of violations = 29147.        (after pass 0)
+        Completing 60% with 16236 violations.              (pass 1)
+
+against 12,850 after the partition's first pass. The route and everything after it are for the next
+pass, from this global route.
