@@ -27,6 +27,6 @@ top_cts_3,mpp_top,cts,-0.0398,-8.50,0.0038,,not routed,89583,RTL fafa3c8 (clock-
 top_groute_4,mpp_top,global route,-0.0368,-1.98,-0.0295,0,not routed,89920,RTL fafa3c8; flow a3d78c9; 6 threads; setup repair -77.7 to -16.2 ps; hold repair -44.7 to -0.9 ps before the incremental route; figures read from the log while it ran (machine replaced, log lost)
 top_cts_4,mpp_top,cts,-0.1130,-4.22,-0.0089,,not routed,89732,rebuild on a new machine; RTL fafa3c8; flow d252703; partition mean insertion 435.2 ps; worst is scan_out[11] (-109.4 ps) through the partition's view, since made false in func mode with a proof; then the output queue's gates (-58.7) and the crypto return (-47.3)
 pe_signoff_4,parse_engine,signoff,0.0289,0.0,-0.0002,0,pass (3 of 3 judged),5147,rebuild on a new machine (7 threads); SIGNOFF FAIL: slack only (one SI pin at FF; the ECO swaps had no cell to swap); 27 passed; mean clock arrival 413.7 ps at SS against 435.2 after the tree
-top_groute_5,mpp_top,global route,-0.0363,-0.26,-0.0513,0,not routed,90260,rebuild; RTL fafa3c8; flow 163fc6f; 8 threads; stage end -79.2 / hold -13.0 with the SDC before the scan_out false path; figures from a probe with that exception (guides' parasitics); not detail-routed
+top_groute_5,mpp_top,global route,-0.0363,-0.26,-0.0513,0,not routed,90260,rebuild; RTL fafa3c8; flow 163fc6f; 8 threads; stage end -79.2 / hold -13.0 with the SDC before the scan_out false path; figures from a probe with that exception (guides' parasitics); detailed route stopped in its third pass (29,147 then 4,730 markers)
 pe_signoff_5,parse_engine,signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,rebuild on a new machine (7 threads); ECO of df05bd6 (one clock leaf driver R to L for one SI hold miss); SIGNOFF PASS: 28 passed; IR 0.62%; 31.2 mW
 pe_b0_1,parse_engine,b0 eco and signoff,0.0007,0.0,0.0035,0,pass (3 of 3 judged),5147,B0 at 1.000 ns on a copy of pe_signoff_5's final database; 10 flavour swaps (0.03% of instances); SIGNOFF PASS parse_engine_b0: 29 passed; first run failed power (workload at 1.042 ns) and ir

@@ -62,10 +62,11 @@ Detailed route, started
 
 ``make build/mpp_top/routed.odb`` (8 threads, with the stages before it held as they were) was
 started on this database while the partition's sign-off runs used the other cores. Its pin access
-took 4 min and its first pass 30 min, and it was still in its second pass when this pass ended::
+took 4 min, its first pass 30 min and its second 25 min, and it was in its third pass when this
+pass ended::
 
     [INFO DRT-0199]   Number of violations = 29147.        (after pass 0)
-        Completing 60% with 16236 violations.              (pass 1)
+    [INFO DRT-0199]   Number of violations = 4730.         (after pass 1)
 
-against 12,850 after the partition's first pass. The route and everything after it are for the next
+against 12,850 and 2,348 after the partition's first two passes. The route and everything after it are for the next
 pass, from this global route.
