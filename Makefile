@@ -118,7 +118,7 @@ power-sources:
 # Both levels from the checkout to GDS, the command at the partition and then at the top, and the
 # project's own checks with their failing cases. Every step runs, and the target fails at the end
 # when any step failed.
-SIGNOFF_STEPS := signoff-parse_engine signoff-parse_engine-b0 signoff-mpp_top \
+SIGNOFF_STEPS := signoff-parse_engine signoff-parse_engine-b0 signoff-mpp_top signoff-mpp_top-b0 \
 	check-floorplan-final-parse_engine check-floorplan-final-mpp_top vt-share-final \
 	flat-timing latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top scan-data-paths \
 	check-floorplan-final-bad-utilization check-floorplan-final-bad-m7-wire check-floorplan-final-bad-m7-share \

@@ -121,6 +121,12 @@ $(PE)/b0/final.gds: $(PE)/b0/final.def $(PE)/b0/klayout.lyt
 		-rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(PE)/logs/gds_b0.log 2>&1 || { tail -30 $(PE)/logs/gds_b0.log; exit 1; }
 
+# The B0 partition's views for the top's B0 ECO and sign-off, one corner a session as for A0. Only
+# flavours changed, so the LEF is that of A0 and is written again only for completeness.
+$(PE)/b0/views.done: $(PE)/b0/final.odb flow/scripts/views.tcl constraints/parse_engine/func.sdc
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views,OUT=$(PE)/b0 SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_b0_$(corner)) && ) true
+	touch $@
+
 signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
 	$(SIGNOFF) run signoff/parse_engine_b0.toml -j $(FLOW_THREADS) --out build/signoff/parse_engine_b0
 
@@ -197,3 +203,34 @@ $(TOP)/reports/%_timing_1041.rpt: $(TOP)/%.odb flow/scripts/report_stage.tcl
 
 signoff-mpp_top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PE)/views.done
 	$(SIGNOFF) run signoff/mpp_top.toml -j $(FLOW_THREADS) --out build/signoff/mpp_top
+
+# TOP B0
+# As for the partition: the ECO's setup swaps on a copy of the signed-off A0 top, at 1.000 ns, reading
+# the B0 partition's views; only flavours change, so only the GDS is written again, with the B0
+# partition's GDS merged in.
+.PHONY: b0-mpp_top signoff-mpp_top-b0
+b0-mpp_top: $(TOP)/b0/final.gds
+
+$(TOP)/b0/final.odb $(TOP)/b0/final.def $(TOP)/b0/final.v &: $(TOP)/final.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_apply.tcl $(PE)/b0/views.done
+	mkdir -p $(TOP)/b0
+	cp $(TOP)/final.odb $(TOP)/b0/a0_final.odb
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) OUT=$(TOP)/b0 CORNERS="slow typical fast" PARTITION_VIEWS=$(PE)/b0 ECO_FROM=a0_final ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast",eco_b0)
+	$(call openroad_stage,mpp_top,eco_apply,OUT=$(TOP)/b0 PARTITION_VIEWS=$(PE)/b0 ECO_FROM=a0_final ECO_TO=final,eco_apply_b0)
+
+$(TOP)/b0/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	mkdir -p $(TOP)/b0
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)/b0
+
+$(TOP)/b0/final.gds: $(TOP)/b0/final.def $(TOP)/b0/klayout.lyt $(PE)/b0/final.gds
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+		-rd design_name=mpp_top \
+		-rd in_def=$(TOP)/b0/final.def \
+		-rd in_files="$(PE_CELL_GDS) $(PE)/b0/final.gds" \
+		-rd seal_file= \
+		-rd out_file=$@ \
+		-rd tech_file=$(TOP)/b0/klayout.lyt \
+		-rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds_b0.log 2>&1 || { tail -30 $(TOP)/logs/gds_b0.log; exit 1; }
+
+signoff-mpp_top-b0: $(TOP)/b0/final.odb $(TOP)/b0/final.gds $(TOP)/synth.v $(PE)/b0/views.done
+	$(SIGNOFF) run signoff/mpp_top_b0.toml -j $(FLOW_THREADS) --out build/signoff/mpp_top_b0

@@ -31,12 +31,17 @@ read_constraints
 
 # DELAY CELLS
 # The longer delay cell where the endpoint's setup room allows it, else a small buffer. Each adds
-# some 10 to 20 ps at the fast corner; a miss that needs more is listed and left for the flow.
+# some 10 to 20 ps at the fast corner (ECO_ROUTE_CELL_PS, 12 unless set, is the count's basis); an
+# endpoint gets a chain of as many as its miss needs, up to ECO_ROUTE_MAX_CHAIN (4 unless set), as far
+# as its setup room at the slow corner allows (the second figure of each cell, per cell). A miss that
+# needs more is listed and left for the flow.
 set cells {
     {HB1xp67_ASAP7_75t_R 80}
     {BUFx2_ASAP7_75t_R 40}
 }
-set short [find_timing_paths -path_delay min -scenes $hold_corners -slack_max $hold_margin_ps -group_path_count 1000 -endpoint_path_count 1]
+set cell_ps [expr {[info exists ::env(ECO_ROUTE_CELL_PS)] ? $::env(ECO_ROUTE_CELL_PS) : 12.0}]
+set max_chain [expr {[info exists ::env(ECO_ROUTE_MAX_CHAIN)] ? $::env(ECO_ROUTE_MAX_CHAIN) : 4}]
+set short [find_timing_paths -path_delay min -scenes $hold_corners -slack_max $hold_margin_ps -group_path_count 2000 -endpoint_path_count 1]
 puts "hold endpoints under $hold_margin_ps ps at the hold corners ($hold_corners): [llength $short]"
 # The path ends are read out before any other query, which would retime the design and free them.
 set endpoints {}
@@ -45,30 +50,37 @@ foreach path_end $short {
 }
 set changes {}
 set index 0
+set left 0
 foreach endpoint $endpoints {
     lassign $endpoint name hold_ps
     # A path end gives its slack in seconds, a pin's property in the SDC's unit (ps).
     set setup_ps [get_property [get_pins $name] slack_max]
-    if {$hold_margin_ps - $hold_ps > 20} {
-        puts [format "  %-70s hold %7.1f ps: needs more than one delay cell; left" $name $hold_ps]
+    set count [expr {max(1, int(ceil(($hold_margin_ps - $hold_ps) / $cell_ps)))}]
+    if {$count > $max_chain} {
+        puts [format "  %-70s hold %7.1f ps: needs %d delay cells, more than %d; left" $name $hold_ps $count $max_chain]
+        incr left
         continue
     }
     set chosen ""
     foreach entry $cells {
         lassign $entry cell room_ps
-        if {$setup_ps >= $room_ps} {
+        if {$setup_ps >= $count * $room_ps} {
             set chosen $cell
             break
         }
     }
     if {$chosen eq ""} {
-        puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: no room for a delay cell; left" $name $hold_ps $setup_ps]
+        puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: no room for %d delay cells; left" $name $hold_ps $setup_ps $count]
+        incr left
         continue
     }
-    incr index
-    lappend changes [list eco_hold_cell $name $chosen eco_hold_$index]
-    puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: %s" $name $hold_ps $setup_ps $chosen]
+    for {set n 0} {$n < $count} {incr n} {
+        incr index
+        lappend changes [list eco_hold_cell $name $chosen eco_hold_$index]
+    }
+    puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: %d x %s" $name $hold_ps $setup_ps $count $chosen]
 }
+puts "endpoints left without delay cells: $left"
 
 set file [open $out/eco_route_changes.tcl w]
 puts $file "# Written by flow/scripts/eco_route.tcl: delay cells for eco_route_apply.tcl"

@@ -75,6 +75,37 @@ foreach inst $new_cells {
         dict set touched [$net getName] $net
     }
 }
+# The detailed router can find no access point on a pin beside a new cell, on a net that was not
+# touched (DRT-1231): the nets of every cell that a new cell's box, widened by two placement sites
+# each side, meets lose their wires too and are routed again; clock nets keep theirs.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# The standard cells by row (the bottom of their box), once
+set by_row [dict create]
+foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    dict lappend by_row [[$other getBBox] yMin] $other
+}
+set neighbours 0
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 2 * $site_width}]
+    set x1 [expr {[$box xMax] + 2 * $site_width}]
+    if {![dict exists $by_row [$box yMin]]} continue
+    foreach other [dict get $by_row [$box yMin]] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq ""} continue
+            # A clock net keeps its wires, so that no register's clock moves.
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "cells beside the new ones: $neighbours"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} {

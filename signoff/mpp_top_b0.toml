@@ -1,0 +1,69 @@
+# B0: the signed-off A0 top taken to 1.000 ns by the timing ECO on its routed database
+# (make b0-mpp_top), with the B0 partition's views and GDS, judged at that period with its
+# placement, wires and logic frozen.
+name = "mpp_top_b0"
+include = ["signoff/mpp_top.limits.toml", "signoff/mpp_top.sources.toml"]
+design = "designs/mpp_top.json"
+patience = 4
+
+[files]
+synth = "build/mpp_top/synth.v"
+odb = "build/mpp_top/b0/final.odb"
+gds = "build/mpp_top/b0/final.gds"
+
+# The ECO only swaps cells between threshold-voltage flavours of one footprint.
+[frozen]
+start = "build/mpp_top/b0/a0_final.odb"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "B0 is a threshold-voltage ECO of the routed A0 database; no cell moves and no wire changes"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "parse_engine"
+lef = "build/parse_engine/parse_engine.lef"
+gds = "build/parse_engine/b0/final.gds"
+lib = { slow = "build/parse_engine/b0/parse_engine_slow.lib", typical = "build/parse_engine/b0/parse_engine_typical.lib", fast = "build/parse_engine/b0/parse_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpp_top/func.sdc"]
+vars = { PKT_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpp_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement"
+
+# Feed points are in the included sources file (make power-sources).
+[power]
+# The macros' fixed power draws the most current at 0.63 V, and leakage at 100 C is about seven times typical.
+corner = "SS"
+# The workload run at B0's period
+workload = "test=workload,seed=1 +period_ns=1.0"
+
+# B0 may touch at most 5% of the level's instances over all its ECO rounds.
+[[goal]]
+figure = "eco_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 5
