@@ -66,8 +66,8 @@ rm -f build/ci/partition.result
 ) > build/ci/partition.out 2>&1 &
 partition_job=$!
 
-# FUNCTION
-step bench_mutants signoff run signoff/mpp_top.toml --only lock,design,bench,mutants -j 7 --out build/signoff/ci_bench
+# FUNCTION: the bench, its coverage of the RTL (90% of lines and branches) and the mutants
+step bench_coverage_mutants signoff run signoff/mpp_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_bench
 
 # RESET CHECK
 step xcheck scripts/xcheck.sh

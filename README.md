@@ -148,7 +148,7 @@ Verilator, Icarus Verilog, rumur (Debian) for `make model`, and the
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test command: installs what it uses and runs `make ci` |
-| `make ci` | bench and mutants, reset check, partition flow through global placement, early sign-off runs at both levels, floorplan check |
+| `make ci` | bench, coverage and mutants, reset check, partition flow through global placement, early sign-off runs at both levels, floorplan check |
 | `make bench` | `signoff run signoff/mpp_top.toml --only lock,design,bench` |
 | `make model` | the two Murphi models of the context protocol (outside CI) |
 | `make place-parse_engine`, `make place-mpp_top` | the flow through placement, databases under `build/LEVEL/` |
