@@ -181,6 +181,65 @@ proc data_path_drivers {path_end} {
     return $drivers
 }
 
+# Worst setup slack and total negative setup slack at the slow corner, test pins at 0
+proc setup_state {} {
+    set test_pins [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $test_pins
+    set scene [sta::find_scene slow]
+    set state [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max]]
+    unset_case_analysis $test_pins
+    return $state
+}
+proc hold_tns {} {
+    global hold_corners
+    set total 0.0
+    foreach corner $hold_corners {
+        set total [expr {$total + [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]}]
+    }
+    return $total
+}
+
+# CLOCK ROOT
+# A level whose register tree was delayed at its root to meet hardened blocks' insertion, as the top's
+# is to the partition's after its tree, can find that insertion smaller once the blocks are routed
+# (413.7 ps at sign-off against 435.2 after the partition's tree: pe_signoff_4), so that its registers
+# fed by the blocks lose hold. The root's delay cells (ECO_CLOCK_ROOT, a name pattern) are tried one
+# flavour faster, one at a time in name order; a swap stays if the total negative hold slack at the
+# hold corners rose and neither the worst hold there nor the slow corner's worst or total negative
+# setup slack fell, and the first swap refused ends the step.
+set root_swaps 0
+if {[info exists ::env(ECO_CLOCK_ROOT)] && $::env(ECO_CLOCK_ROOT) ne ""} {
+    set roots [lsort -dictionary [get_full_name [get_cells $::env(ECO_CLOCK_ROOT)]]]
+    puts "clock root cells ($::env(ECO_CLOCK_ROOT)): [llength $roots]"
+    foreach name $roots {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set faster [flavour_master $master 1]
+        if {$faster eq ""} {
+            puts "clock root: $name $master has no faster flavour"
+            break
+        }
+        set tns_before [hold_tns]
+        set worst_before [worst_hold]
+        lassign [setup_state] setup_before setup_tns_before
+        swap_master $inst $faster
+        set tns_after [hold_tns]
+        set worst_after [worst_hold]
+        lassign [setup_state] setup_after setup_tns_after
+        set text [format "%s %s to %s: hold tns %.1f to %.1f ps, worst hold %.1f to %.1f ps, setup %.1f to %.1f ps, setup tns %.1f to %.1f ps" \
+            $name $master $faster [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}] [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] \
+            [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$setup_tns_before * 1e12}] [expr {$setup_tns_after * 1e12}]]
+        if {$tns_after <= $tns_before || $worst_after < $worst_before || $setup_after < $setup_before || $setup_tns_after < $setup_tns_before} {
+            swap_master $inst $master
+            puts "clock root: refused, $text"
+            break
+        }
+        incr root_swaps
+        puts "clock root: $text"
+    }
+}
+puts "clock root swaps: $root_swaps"
+
 # SETUP
 # Before hold, at the top only so far (ECO_SETUP=1 in its rule): see eco_setup.tcl.
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
@@ -233,14 +292,6 @@ puts "hold swaps: $hold_swaps"
 # swap stays only where the endpoint's hold rose, the worst hold at the hold corners did not fall,
 # and neither the worst setup slack nor the total negative setup slack at the slow corner (test pins
 # at 0) fell.
-proc setup_state {} {
-    set test_pins [get_ports {scan_en test_mode}]
-    set_case_analysis 0 $test_pins
-    set scene [sta::find_scene slow]
-    set state [list [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max]]
-    unset_case_analysis $test_pins
-    return $state
-}
 # The kit's registers take their clock on pin CLK.
 proc clock_driver {inst} {
     set iterm [$inst findITerm CLK]
