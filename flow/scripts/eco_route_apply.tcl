@@ -17,8 +17,30 @@ foreach line [split [read $source] \n] {
     }
 }
 close $source
-if {[llength $changes] == 0} {
-    puts "no ECO delay cell: the database is written unchanged"
+
+# Nets that the detailed route's last report names in a violation (routed_drc.rpt) lose their wires and
+# are routed again with the others: the top's first route ended on one short between a top net's M6
+# wire end and a partition's obstruction, after 60 rounds on stubborn tiles.
+set marked_nets {}
+if {[file exists $out/reports/routed_drc.rpt]} {
+    set report [open $out/reports/routed_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach word [regexp -all -inline {net:\S+} $line] {
+            set name [string range $word 4 end]
+            if {[lsearch -exact $marked_nets $name] < 0} {
+                lappend marked_nets $name
+            }
+        }
+    }
+    close $report
+} else {
+    error "no detailed route report $out/reports/routed_drc.rpt to read"
+}
+puts "nets named in the route's violations: [llength $marked_nets] $marked_nets"
+
+if {[llength $changes] == 0 && [llength $marked_nets] == 0} {
+    puts "no ECO delay cell and no net in a violation: the database is written unchanged"
     write_db $out/eco_route.odb
     exit 0
 }
@@ -67,6 +89,13 @@ global_connect
 
 # WIRES
 set touched [dict create]
+foreach name $marked_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
+        error "the route's report names net $name, which the database does not hold"
+    }
+    dict set touched [$net getName] $net
+}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
