@@ -209,7 +209,11 @@ proc hold_tns {} {
 # setup slack fell, and the first swap refused ends the step.
 set root_swaps 0
 if {[info exists ::env(ECO_CLOCK_ROOT)] && $::env(ECO_CLOCK_ROOT) ne ""} {
-    set roots [lsort -dictionary [get_full_name [get_cells $::env(ECO_CLOCK_ROOT)]]]
+    set roots {}
+    foreach cell [get_cells $::env(ECO_CLOCK_ROOT)] {
+        lappend roots [get_full_name $cell]
+    }
+    set roots [lsort -dictionary $roots]
     puts "clock root cells ($::env(ECO_CLOCK_ROOT)): [llength $roots]"
     foreach name $roots {
         set inst [$block findInst $name]
