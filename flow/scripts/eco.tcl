@@ -200,45 +200,74 @@ proc hold_tns {} {
 }
 
 # CLOCK ROOT
-# A level whose register tree was delayed at its root to meet hardened blocks' insertion, as the top's
-# is to the partition's after its tree, can find that insertion smaller once the blocks are routed
-# (413.7 ps at sign-off against 435.2 after the partition's tree: pe_signoff_4), so that its registers
-# fed by the blocks lose hold. The root's delay cells (ECO_CLOCK_ROOT, a name pattern) are tried one
-# flavour faster, one at a time in name order; a swap stays if the total negative hold slack at the
-# hold corners rose and neither the worst hold there nor the slow corner's worst or total negative
-# setup slack fell, and the first swap refused ends the step.
+# A level whose register tree was balanced against hardened blocks before they were routed can find
+# the balance off once the blocks' views and its own clock wires are extracted: in the top's first
+# route the partitions' clock pins came 60 ps earlier than the tree's estimate and their registers
+# 21.5 ps earlier inside (pe_signoff_4), so that the top's registers, clocked later, missed hold on
+# the partitions' outputs by up to 162 ps, and the partitions' inputs missed setup. The register
+# tree's shared cells are then tried one flavour faster, which moves every top register earlier by
+# the same amount and leaves the partitions' branches as they are: each cell of the root's delay
+# chain on its own (ECO_CLOCK_CHAIN, a name pattern), then each level of the trunk as one group
+# (ECO_CLOCK_TRUNK, one pattern a level), in two passes, so that a cell can go two flavours faster.
+# A step stays if the total negative hold slack at the hold corners rose and neither the worst hold
+# there nor the slow corner's worst or total negative setup slack fell; port budgets follow, since
+# they are taken from a register's clock pin.
 set root_swaps 0
-if {[info exists ::env(ECO_CLOCK_ROOT)] && $::env(ECO_CLOCK_ROOT) ne ""} {
-    set roots {}
-    foreach cell [get_cells $::env(ECO_CLOCK_ROOT)] {
-        lappend roots [get_full_name $cell]
+set clock_steps {}
+if {[info exists ::env(ECO_CLOCK_CHAIN)] && $::env(ECO_CLOCK_CHAIN) ne ""} {
+    set names {}
+    foreach cell [get_cells $::env(ECO_CLOCK_CHAIN)] {
+        lappend names [get_full_name $cell]
     }
-    set roots [lsort -dictionary $roots]
-    puts "clock root cells ($::env(ECO_CLOCK_ROOT)): [llength $roots]"
-    foreach name $roots {
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        set faster [flavour_master $master 1]
-        if {$faster eq ""} {
-            puts "clock root: $name $master has no faster flavour"
-            break
+    foreach name [lsort -dictionary $names] {
+        lappend clock_steps [list $name]
+    }
+}
+if {[info exists ::env(ECO_CLOCK_TRUNK)]} {
+    foreach pattern $::env(ECO_CLOCK_TRUNK) {
+        set names {}
+        foreach cell [get_cells $pattern] {
+            lappend names [get_full_name $cell]
+        }
+        if {[llength $names] > 0} {
+            lappend clock_steps $names
+        }
+    }
+}
+puts "clock root steps: [llength $clock_steps]"
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach step $clock_steps {
+        set masters {}
+        set faster {}
+        foreach name $step {
+            set master [[[$block findInst $name] getMaster] getName]
+            lappend masters $master
+            lappend faster [flavour_master $master 1]
+        }
+        if {"" in $faster} {
+            continue
         }
         set tns_before [hold_tns]
         set worst_before [worst_hold]
         lassign [setup_state] setup_before setup_tns_before
-        swap_master $inst $faster
+        foreach name $step master $faster {
+            swap_master [$block findInst $name] $master
+        }
         set tns_after [hold_tns]
         set worst_after [worst_hold]
         lassign [setup_state] setup_after setup_tns_after
-        set text [format "%s %s to %s: hold tns %.1f to %.1f ps, worst hold %.1f to %.1f ps, setup %.1f to %.1f ps, setup tns %.1f to %.1f ps" \
-            $name $master $faster [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}] [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] \
-            [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$setup_tns_before * 1e12}] [expr {$setup_tns_after * 1e12}]]
+        set text [format "pass %d, %s (%d cells) %s to %s: hold tns %.1f to %.1f ps, worst hold %.1f to %.1f ps, setup %.1f to %.1f ps, setup tns %.1f to %.1f ps" \
+            $pass [lindex $step 0] [llength $step] [lindex $masters 0] [lindex $faster 0] [expr {$tns_before * 1e12}] [expr {$tns_after * 1e12}] \
+            [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+            [expr {$setup_tns_before * 1e12}] [expr {$setup_tns_after * 1e12}]]
         if {$tns_after <= $tns_before || $worst_after < $worst_before || $setup_after < $setup_before || $setup_tns_after < $setup_tns_before} {
-            swap_master $inst $master
+            foreach name $step master $masters {
+                swap_master [$block findInst $name] $master
+            }
             puts "clock root: refused, $text"
-            break
+            continue
         }
-        incr root_swaps
+        incr root_swaps [llength $step]
         puts "clock root: $text"
     }
 }
