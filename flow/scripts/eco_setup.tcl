@@ -32,10 +32,12 @@ proc setup_path_cells {path_end} {
     return $cells
 }
 
-# The swaps mend a design that is nearly met. A level short by more than the window is left as it is
-# for the flow's own repair, since each trial swap retimes the design: at the top, with over a thousand
-# endpoints short, the rounds would take hours and could not close the gap.
-set setup_window_ps 50
+# The swaps mend a design that is nearly met. A level with more endpoints short than the window is
+# left as it is for the flow's own repair, since each trial swap retimes the design: at the top, with
+# over a thousand endpoints short, the rounds would take hours and could not close the gap. The window
+# counts endpoints, not the worst slack: the routed top's first ECO (top_route_1) had its worst setup
+# at -61.3 ps on a few dozen endpoints and, under a window of -50 ps on the worst slack, made no swap.
+set setup_window_endpoints 300
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 set fast_scene [sta::find_scene fast]
@@ -44,10 +46,10 @@ set share [slvt_share]
 # Two rounds left the rebuilt partition one endpoint 5.8 ps short of 1.000 ns after 8 swaps (B0 ECO of
 # pe_signoff_5); each round reads the endpoints still short again.
 set rounds 4
-set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
-if {$worst_setup < -$setup_window_ps * 1e-12} {
-    puts [format "setup: worst slack %.1f ps at the slow corner, beyond the ECO's window of -%d ps; no setup swaps" \
-              [expr {$worst_setup * 1e12}] $setup_window_ps]
+set short_count [llength [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count [expr {$setup_window_endpoints + 1}] -endpoint_path_count 1]]
+if {$short_count > $setup_window_endpoints} {
+    puts [format "setup: more than %d endpoints short at the slow corner (worst %.1f ps); no setup swaps" \
+              $setup_window_endpoints [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
     set rounds 0
 }
 puts [format "SLVT share before the setup swaps: %.1f%%" [expr {100 * $share}]]
