@@ -164,7 +164,7 @@ $(TOP)/eco.odb: $(TOP)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tc
 	$(call openroad_stage,mpp_top,eco_apply)
 
 $(TOP)/eco_route.odb: $(TOP)/eco.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_apply.tcl
-	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow fast" PARTITION_VIEWS=$(PE) ECO_HOLD_CORNERS="slow fast")
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_HOLD_CORNERS="slow fast")
 	$(call openroad_stage,mpp_top,eco_route_apply,PARTITION_VIEWS=$(PE))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco_route.odb flow/scripts/finish.tcl

@@ -82,6 +82,62 @@ foreach endpoint $endpoints {
 }
 puts "endpoints left without delay cells: $left"
 
+# CLOCK SLEW
+# A clock net whose register or macro clock pins still see more than the target at the typical corner
+# after eco.tcl's faster flavours (sign-off's limit is 60 ps) gets its driver one drive size up, in the
+# same flavour. The new size has another footprint, so the cell is legalized again and its nets are
+# routed again with the delay cells'. The routed top's ECO left 95.4 ps on clock-gate copies that drive
+# their registers over long wires (top_route_1).
+set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 56}]
+set next_size {
+    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
+    BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
+}
+if {[lsearch -exact $corners typical] >= 0} {
+    set typical_scenes [list [sta::find_scene typical]]
+    set worst_by_net [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [tcl::mathfunc::max $slew [$vertex slew_scenes_string $edge $typical_scenes max 0 3]]
+            }
+        }
+        set name [$net getName]
+        if {![dict exists $worst_by_net $name] || $slew > [lindex [dict get $worst_by_net $name] 1]} {
+            dict set worst_by_net $name [list $net $slew]
+        }
+    }
+    set resizes 0
+    dict for {name entry} $worst_by_net {
+        lassign $entry net slew
+        if {$slew <= $clock_slew_target_ps} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_(R|L|SL))$} $master -> size suffix]} {
+            puts [format "  clock net %s: %.1f ps, driver %s not resized" $name $slew $master]
+            continue
+        }
+        if {![dict exists $next_size $size]} {
+            puts [format "  clock net %s: %.1f ps, driver %s has no larger size here" $name $slew $master]
+            continue
+        }
+        set bigger [dict get $next_size $size]$suffix
+        lappend changes [list eco_resize [$inst getName] $master $bigger]
+        incr resizes
+        puts [format "  clock net %s: %.1f ps at the typical corner, %s %s to %s" $name $slew [$inst getName] $master $bigger]
+    }
+    puts "clock drivers one size up: $resizes"
+} else {
+    puts "no typical corner loaded: clock slew not read"
+}
+
 set file [open $out/eco_route_changes.tcl w]
 puts $file "# Written by flow/scripts/eco_route.tcl: delay cells for eco_route_apply.tcl"
 foreach change $changes {

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set changes {}
 set source [open $out/eco_route_changes.tcl]
 foreach line [split [read $source] \n] {
-    if {[string match eco_hold_cell* $line]} {
+    if {[string match eco_hold_cell* $line] || [string match eco_resize* $line]} {
         lappend changes $line
     }
 }
@@ -66,6 +66,21 @@ proc eco_hold_cell {pin_name cell name} {
     }
     lappend new_cells $inst
     puts "[$inst getName] ($cell) in front of $pin_name"
+}
+# A clock driver one size up (eco_route.tcl, CLOCK SLEW): its footprint changes, so it is legalized
+# and routed again like a new cell.
+proc eco_resize {name from to} {
+    global block new_cells
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "ECO resize of $name, which the database does not hold"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+        error "ECO resize expects $name as $from, not [[$inst getMaster] getName]"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    lappend new_cells $inst
+    puts "$name: $from to $to"
 }
 foreach change $changes {
     eval $change
