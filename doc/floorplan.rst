@@ -399,10 +399,22 @@ footprint and pins), so no cell moves and no wire changes:
   faster, or that of its launching register one flavour slower; a swap stays only where the
   endpoint's hold rose and neither the worst hold nor the worst or total setup slack fell. In the
   rebuilt partition one leaf driver (``BUFx8``, R to L) took its one miss from -0.17 to +5.5 ps;
-* at the top, and only while the worst setup slack is within 50 ps of zero, the cells of each
-  failing setup path (and the clock gate at its end) are tried one flavour faster, and a swap stays
-  only where the endpoint's slack rose, hold at the hold corners stayed above the margin or where it
-  stood, and the SLVT share stays under 30%. A level short by more is left to the flow's repair.
+* at the top, before the setup and hold swaps, the register tree's shared cells are tried one
+  flavour faster and then one more: the root's delay chain cell by cell, then each trunk level
+  (``clkbuf_0`` to ``clkbuf_4``, and the leaves) as one group, which moves every top register
+  earlier by the same amount and leaves the partitions' branches as they are. A step stays only
+  where the total negative hold slack at the hold corners rose and neither the worst hold nor the
+  slow corner's worst and total negative setup slack fell. The top's tree is balanced at its clock
+  tree stage against the partition's abstract, and the routed layout put the partitions' clock pins
+  60 ps earlier and their registers 21.5 ps earlier inside than that balance assumed; in
+  ``top_route_1`` 72 swaps took hold at the slow corner from -161.9 to -45.6 ps and setup from
+  -85.6 to -61.3 ps. The port budgets follow, since the SDC takes them from a register's clock pin;
+* at the top, and only while at most 300 endpoints are short, the cells of each failing setup path
+  (and the clock gate at its end) are tried one flavour faster, and a swap stays only where the
+  endpoint's slack rose, hold at the hold corners stayed above the margin or where it stood, and
+  the SLVT share stays under 30%. A level short on more endpoints is left to the flow's repair.
+  Until ``2a205b8`` the window was a worst slack of -50 ps, which left ``top_route_1``'s few dozen
+  endpoints at -61.3 ps without a swap.
 
 The session writes its decisions to ``eco_changes.tcl``, and ``eco_apply.tcl`` makes them on the
 routed database as it was read, in a session of its own: a database written from the session that
@@ -411,15 +423,22 @@ checks found (``pe_signoff_3``).
 
 A miss that needs new cells gets them in a routing round after the swaps (``eco_route.tcl`` and
 ``eco_route_apply.tcl``, in two sessions for the same reason): each endpoint still below zero (or
-under ``ECO_ROUTE_HOLD_MARGIN_PS``) at the hold corners, read from a new extraction with the test pins free, gets one delay
-cell in front of its pin (``HB1xp67`` where the endpoint has 80 ps of setup room, ``BUFx2`` where
-it has 40), placed beside it while every other cell is locked. The nets on the new cells' pins lose
-their wires, the global router routes them incrementally and the detailed router routes what has
-no wires. A level with nothing under the margin goes through unchanged. Its first use, on the rebuilt
-partition with an 8 ps margin, put 17 delay cells at scan-flop ``SI`` pins, and its detailed route
-rerouted the whole partition and stopped in its third pass, 40 minutes in, with DRT-1231 on the
-``SE`` pins of two flops whose nets it had not touched. Since the clock-driver swap above mends
-such a miss without a new cell, the round now acts on real misses only.
+under ``ECO_ROUTE_HOLD_MARGIN_PS``) at the hold corners, read from a new extraction with the test
+pins free, gets a chain of delay cells in front of its pin, one for each 12 ps of its miss and at
+most four (``HB1xp67`` where the endpoint has 80 ps of setup room for each, ``BUFx2`` where it has
+40), placed beside it while every other cell is locked. A clock driver still over 56 ps of slew at
+the typical corner goes one drive size up (``ICGx3`` to ``ICGx4``, ``BUFx8`` to ``BUFx10``) and is
+legalized again like a new cell. The nets on the new and resized cells' pins lose their wires, and
+so do the signal nets of every cell within two sites of them in the row (the detailed router found
+no access point on such neighbours' pins, DRT-1231, in the round's first use) and every net that
+the detailed route's last report names in a violation (``top_route_1``'s route ended on one short
+against a partition's obstruction). The global router routes them incrementally and the detailed
+router routes what has no wires. A level with nothing to change goes through unchanged. The round's
+first use, on the rebuilt partition with an 8 ps margin, put 17 delay cells at scan-flop ``SI``
+pins, and its detailed route stopped in its third pass, 40 minutes in, with DRT-1231 on the ``SE``
+pins of two flops whose nets it had not touched; the partition now needs no delay cell. In
+``top_route_1`` the round put 111 delay cells in front of 101 endpoints and resized 33 clock
+drivers.
 
 B0
 --

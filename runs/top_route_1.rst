@@ -1,0 +1,126 @@
+Top detailed route, ECO and first sign-off
+==========================================
+
+The top of ``top_groute_5`` (RTL ``fafa3c8``, the partition of ``pe_signoff_5``) taken through its
+detailed route, the timing ECO, the hold routing round, fill, GDS and the sign-off command, 8
+threads, ``make build/mpp_top/routed.odb`` and the stages after it, with the stages before the
+route held as they were (``make -o``). The flow's commits are named at each stage.
+
+Detailed route (flow ``a6a7de5``)
+---------------------------------
+
+::
+
+    [INFO DRT-0199]   Number of violations = 29147.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 4730.      (pass 1)
+    [INFO DRT-0199]   Number of violations = 3293.      (pass 2)
+    [INFO DRT-0199]   Number of violations = 80.        (pass 3)
+    ... 60 passes on stubborn tiles between 13 and 1 ...
+    [INFO DRT-0199]   Number of violations = 1.
+    Total wire length = 1195620 um.
+    Total number of vias = 859368.
+    [INFO DRT-0267] cpu time = 10:26:23, elapsed time = 01:32:35, memory = 23783.00 (MB), peak = 28917.62 (MB)
+
+    violation type: Short
+        srcs: net:in_data\[801\] inst:u_pe2
+        bbox = (231.7680, 137.6640) - (231.8510, 137.6960) on Layer M6
+
+The route took 1 h 33 min, of which about 15 min went on the last two markers. The one that is
+left is a wire end of the top net ``in_data[801]`` (from the crypto sender to ``u_pe3``) that
+reaches 83 nm into ``u_pe2``'s M6 obstruction at its west edge. The hold routing round now routes
+again every net that the route's last report names (``7644ced``).
+
+Timing of the routed top
+------------------------
+
+A probe session (``build/mpp_top/probe``, the routed layout's own extraction, the routed
+partition's views, test pins free for hold) read at 1.000 ns::
+
+    before       slow     setup    -85.6 ps  tns   -1932.6 ps  hold   -161.9 ps  hold tns  -64614.8 ps
+    before       typical  setup     75.8 ps  tns       0.0 ps  hold   -121.2 ps  hold tns  -51680.5 ps
+    before       fast     setup    120.9 ps  tns       0.0 ps  hold   -102.2 ps  hold tns  -58004.0 ps
+    == slow hold: 1644 endpoints below 0
+        466  -> u_store/g_save[N].u_buffer/g_entry[N].low_bits[N]/D
+        431  -> u_store/g_save[N].u_buffer/g_entry[N].high_bits[N]/D
+        368  -> u_merge/g_hold[N].data_bits[N]/D
+        237  -> u_merge/late_data[N]/D
+    == fast hold: 2282 endpoints below 0
+
+The worst path (slow corner, hold)::
+
+    322.91 ^ u_pe3/pkt_clk (parse_engine)          clkbuf_partitions, 3 clkdly, 2 clkbuf
+    653.92 v u_pe3/out_data[157] (parse_engine)
+    722.63 v u_merge/late_data[157]/D
+    ...
+    248.60 ^ clkdly_root_6/Y                         root delay chain, 6 x BUFx4 R
+    807.05 ^ clkbuf_leaf_68_pkt_clk/Y
+    878.46 ^ u_merge/late_data[157]/CLK              through u_merge/u_late_gate/u_icg_split13
+    -161.93   slack (VIOLATED)
+
+and the worst setup path runs the other way, from ``u_cfg/u_cfg_regs/engine_enable[3]`` into
+``u_pe3/enable`` (-85.6 ps). Diagnosis: the top's tree was balanced at its clock tree stage
+(``top_cts_4``) to put each partition's clock pin at 372.8 ps and the top's registers at a mean
+of 808.0 ps, with the partition's insertion taken as 435.2 ps from its abstract after its tree.
+Extracted from the routed layout, ``u_pe3``'s clock pin arrives at 322.9 ps (60 ps early) and the
+routed partition's registers sit 413.7 ps inside it (``pe_signoff_4``), so the partitions launch
+some 80 ps before the top's registers expect, and the late end of the top's spread (up to 882 ps
+at the tree stage) adds the rest. Every class in the list is a top register fed by a partition's
+output (the context save buffers, the merge), and the setup misses are the mirror image on the
+partitions' inputs. The global route's reading (-13.0 ps in the stage, -51.3 ps from the guides,
+``top_groute_5``) did not show it.
+
+Fix: move the top's whole register tree earlier on the routed database, without new cells. The
+ECO gained a clock root step (``2557446``): the cells of the root's delay chain one at a time,
+then each trunk level of the register tree (``clkbuf_0`` to ``clkbuf_4``, and the leaves) as one
+group, one flavour faster and in a second pass one more, each step kept only where the total
+negative hold slack at the hold corners rose and neither the worst hold nor the slow corner's
+worst and total negative setup slack fell. The port budgets follow, since the SDC takes them from
+a register's clock pin.
+
+ECO (flow ``2557446``)
+----------------------
+
+::
+
+    clock root: pass 1, clkdly_root_1 (1 cells) BUFx4 R to L: hold tns -104148.3 to -78561.7 ps, worst hold -162.1 to -148.4 ps, setup -85.7 to -84.1 ps
+    ...
+    clock root: pass 1, clkbuf_0_pkt_clk (1 cells) BUFx12 R to L: worst hold -108.5 to -91.9 ps
+    clock root: pass 1, clkbuf_1_1_1_pkt_clk (4 cells) R to L: worst hold -91.9 to -70.5 ps
+    clock root: pass 1, clkbuf_4_11__f_pkt_clk (16 cells) R to L: worst hold -59.3 to -55.0 ps, setup -70.8 to -65.6 ps
+    clock root: refused, pass 1, clkbuf_leaf_21_pkt_clk (188 cells) R to L: setup -65.6 to -66.2 ps
+    clock root: pass 2, clkbuf_3_4_0_pkt_clk (16 cells) L to SL: worst hold -49.1 to -45.6 ps, setup -62.3 to -61.3 ps
+    clock root swaps: 72
+    setup: worst slack -61.3 ps at the slow corner, beyond the ECO's window of -50 ps; no setup swaps
+    hold round 1: 487 endpoints under 8 ps at the hold corners (slow fast)
+    hold swaps: 186
+    clock swaps for hold: 40
+    after        slow     setup    -61.3 ps  tns    -918.8 ps  hold      2.8 ps  hold tns       0.0 ps
+    after        typical  setup     90.0 ps  tns       0.0 ps  hold      1.8 ps  hold tns       0.0 ps
+    after        fast     setup    129.5 ps  tns       0.0 ps  hold    -31.8 ps  hold tns    -436.7 ps
+    worst clock pin slew at the typical corner: 95.4 ps
+
+The clock root step took hold at the slow corner from -161.9 to -45.6 ps and setup from -85.6 to
+-61.3 ps; the flavour swaps on the data paths and at the clocks took slow-corner hold to +2.8 ps.
+The setup step did not run: its window was then on the worst slack (-50 ps), meant for a top with
+a thousand endpoints short, where this one had a few dozen. The window now counts endpoints
+(``2a205b8``); this database was not run again with it, so its setup misses stand. The clock
+slew at the typical corner (95.4 ps on clock-gate copies) is over sign-off's 60 ps after 56
+drivers went one flavour faster.
+
+Hold routing round (flow ``2514e7c``)
+-------------------------------------
+
+::
+
+    hold endpoints under 0 ps at the hold corners (slow fast): 101
+    endpoints left without delay cells: 0
+    clock drivers one size up: 33
+    ECO delay cells: 144, in build/mpp_top/eco_route_changes.tcl     (111 delay cells and 33 resizes)
+    (apply) nets named in the route's violations: 1 {in_data\[801\]}
+    (apply) cells beside the new ones: 152
+    (apply) nets routed again: 609
+
+The round puts delay cells in front of the 101 endpoints still short (chains of up to four, as the
+miss needs) and, new in ``2514e7c``, takes each clock driver still over 56 ps at the typical corner
+one drive size up (``ICGx3`` to ``ICGx4``, ``BUFx8`` to ``BUFx10``), which its detailed route then
+reconnects.
