@@ -165,7 +165,14 @@ $(TOP)/eco.odb: $(TOP)/routed.odb flow/scripts/eco.tcl flow/scripts/eco_setup.tc
 
 $(TOP)/eco_route.odb: $(TOP)/eco.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_apply.tcl
 	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_HOLD_CORNERS="slow fast")
-	$(call openroad_stage,mpp_top,eco_route_apply,PARTITION_VIEWS=$(PE))
+	rm -f $(TOP)/eco_route_access.txt
+	for attempt in 1 2 3; do \
+		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) openroad -exit -no_init -threads $(FLOW_THREADS) \
+			flow/scripts/eco_route_apply.tcl > $(TOP)/logs/eco_route_apply_$$attempt.log 2>&1 && exit 0; \
+		grep -o 'Pin .* does not have access point' $(TOP)/logs/eco_route_apply_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP)/eco_route_access.txt || true; \
+		grep -q 'DRT-1231' $(TOP)/logs/eco_route_apply_$$attempt.log || { tail -30 $(TOP)/logs/eco_route_apply_$$attempt.log; exit 1; }; \
+		echo "eco_route_apply attempt $$attempt: DRT-1231, pins now in $(TOP)/eco_route_access.txt"; \
+	done; exit 1
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco_route.odb flow/scripts/finish.tcl
 	$(call openroad_stage,mpp_top,finish,$(BACKEND_ENV))

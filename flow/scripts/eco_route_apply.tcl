@@ -87,6 +87,15 @@ foreach change $changes {
 }
 
 # LEGALIZATION
+# The new and resized cells keep a site free on each side, so that they change no neighbour's pin
+# access: the top's first round stopped with DRT-1231 on a register's SE pin beside them.
+set new_names {}
+foreach inst $new_cells {
+    lappend new_names [$inst getName]
+}
+if {[llength $new_names] > 0} {
+    set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
@@ -155,6 +164,29 @@ dict for {name net} $touched {
     if {$wire ne "NULL" && $wire ne ""} {
         odb::dbWire_destroy $wire
     }
+}
+# Pins that an earlier attempt of this stage found without an access point (DRT-1231, gathered by the
+# make rule into eco_route_access.txt): their nets lose their wires too.
+if {[file exists $out/eco_route_access.txt]} {
+    set access [open $out/eco_route_access.txt]
+    foreach pin_name [split [string trim [read $access]] \n] {
+        if {$pin_name eq ""} continue
+        set slash [string last / $pin_name]
+        set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set iterm NULL
+        if {$pin_inst ne "NULL" && $pin_inst ne ""} {
+            set iterm [$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            error "eco_route_access.txt names pin $pin_name, which the database does not hold"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne ""} {
+            dict set touched [$net getName] $net
+            puts "pin $pin_name without an access point before: net [$net getName] routed again"
+        }
+    }
+    close $access
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
