@@ -87,14 +87,15 @@ foreach change $changes {
 }
 
 # LEGALIZATION
-# The new and resized cells keep a site free on each side, so that they change no neighbour's pin
-# access: the top's first round stopped with DRT-1231 on a register's SE pin beside them.
+# The new and resized cells keep two sites free on each side, so that they change no neighbour's pin
+# access: the top's first round stopped with DRT-1231 on a register's SE pin, with no free site and
+# again with one, on a register with a gap of six free sites beside it.
 set new_names {}
 foreach inst $new_cells {
     lappend new_names [$inst getName]
 }
 if {[llength $new_names] > 0} {
-    set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+    set_placement_padding -instances [get_cells $new_names] -left 2 -right 2
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -109,6 +110,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    puts [format "placed %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
 global_connect
 
 # WIRES
