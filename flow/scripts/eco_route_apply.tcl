@@ -185,11 +185,24 @@ if {[file exists $out/eco_route_access.txt]} {
         if {$iterm eq "NULL" || $iterm eq ""} {
             error "eco_route_access.txt names pin $pin_name, which the database does not hold"
         }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net ne ""} {
-            dict set touched [$net getName] $net
-            puts "pin $pin_name without an access point before: net [$net getName] routed again"
+        # Every signal net of the register and of the cells around it (within 2 um, in its row and the
+        # rows above and below) is routed again: rerouting the pin's own net alone met DRT-1231 again.
+        set box [$pin_inst getBBox]
+        set around 0
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - 2000 || [$other_box xMin] > [$box xMax] + 2000} continue
+            if {[$other_box yMax] < [$box yMin] - 300 || [$other_box yMin] > [$box yMax] + 300} continue
+            if {[[$other getMaster] isBlock]} continue
+            incr around
+            foreach other_iterm [$other getITerms] {
+                set net [$other_iterm getNet]
+                if {$net eq "NULL" || $net eq ""} continue
+                if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+                dict set touched [$net getName] $net
+            }
         }
+        puts "pin $pin_name without an access point before: the signal nets of $around cells around it routed again"
     }
     close $access
 }
