@@ -1,6 +1,7 @@
 source flow/scripts/corners.tcl
-# The routed database after the ECO's swaps and its delay cells
-read_stage eco_route
+# The routed database after the ECO's swaps and its delay cells; FINISH_FROM names another stage (eco,
+# for a level whose routing round has not run: top_route_1)
+read_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco_route"}]
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so this check can only confirm that.
