@@ -55,6 +55,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement"
 
+# AHB-Lite attributes that the configuration port does not use (doc/interface.rst, AHB port)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "every transfer is taken as a 32-bit word access: haddr[1:0], htrans[0] (sequential or not) and the size, burst and protection attributes are not used"
+
 # Feed points are in the included sources file (make power-sources).
 [power]
 # The macros' fixed power draws the most current at 0.63 V, and leakage at 100 C is about seven times typical.
