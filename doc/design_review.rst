@@ -246,3 +246,13 @@ through an independent review yet, and each is covered by the run named.
        1.000 ns by up to 116 ps after the tree.
      - ``top_cts_3``; ``crypto_errors`` (a failed context behind a full
        output, on every context)
+   * - The routed top's register tree is moved earlier on the routed
+       database by making its shared cells (root delay chain, trunk
+       levels) faster, a step at a time under a hold and setup guard.
+     - The routed layout put the partitions' clock pins 60 ps and their
+       registers 21.5 ps earlier than the tree's balance assumed: hold
+       -161.9 ps on the partitions' outputs, setup -85.6 ps on their
+       inputs.
+     - ``top_route_1`` (ECO log); flat timing of the same database still
+       reads -93.7 ps of hold inside the partitions' input registers,
+       which the partitions' views did not show to the ECO (open)
