@@ -30,3 +30,4 @@ pe_signoff_4,parse_engine,signoff,0.0289,0.0,-0.0002,0,pass (3 of 3 judged),5147
 top_groute_5,mpp_top,global route,-0.0363,-0.26,-0.0513,0,not routed,90260,rebuild; RTL fafa3c8; flow 163fc6f; 8 threads; stage end -79.2 / hold -13.0 with the SDC before the scan_out false path; figures from a probe with that exception (guides' parasitics); detailed route stopped in its third pass (29,147 then 4,730 markers)
 pe_signoff_5,parse_engine,signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,rebuild on a new machine (7 threads); ECO of df05bd6 (one clock leaf driver R to L for one SI hold miss); SIGNOFF PASS: 28 passed; IR 0.62%; 31.2 mW
 pe_b0_1,parse_engine,b0 eco and signoff,0.0007,0.0,0.0035,0,pass (3 of 3 judged),5147,B0 at 1.000 ns on a copy of pe_signoff_5's final database; 10 flavour swaps (0.03% of instances); SIGNOFF PASS parse_engine_b0: 29 passed; first run failed power (workload at 1.042 ns) and ir
+pe_signoff_6,parse_engine,signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,stages from the ECO rerun by make after flow edits: final database byte-identical to pe_signoff_5; GDS rewritten; SIGNOFF PASS: 28 passed

@@ -124,3 +124,59 @@ The round puts delay cells in front of the 101 endpoints still short (chains of 
 miss needs) and, new in ``2514e7c``, takes each clock driver still over 56 ps at the typical corner
 one drive size up (``ICGx3`` to ``ICGx4``, ``BUFx8`` to ``BUFx10``), which its detailed route then
 reconnects.
+
+Its detailed route stopped three times, 4 min into its first pass, on one pin::
+
+    [ERROR DRT-1231] Pin u_store/g_save\[1\].u_buffer/g_entry\[1\].low_bits\[7\]$_DFF_P_/SE does not have access point
+
+first with the new cells legalized against their neighbours, then with one free site each side of
+them and that pin's net routed again (``70dbeaa``), then with two free sites. The third attempt's
+log places no new or resized cell within 3 um of that register, and its row has six free sites
+beside it, so the cause is not a new neighbour; it is not found yet. A fourth attempt, rerouting
+every signal net of the cells around the pin (``a7f1894``), was stopped to free the machine for the
+sign-off run below.
+
+Final database without the routing round
+----------------------------------------
+
+So that every check could be run once, the ECO's database was filled and written as the final one
+(``FINISH_FROM=eco``, flow ``039c7b7``), its GDS merged with the partition's, and its views and
+parasitics written one corner a session. It carries the route's one marker, the ECO's hold misses
+at the fast corner and its clock slews.
+
+The same pass ran the partition's stages from its ECO onward again after flow edits (no delay cell,
+no violation net): its final database came out byte-identical (the same SHA-256), and its GDS,
+rewritten with a new date, was signed off again (``pe_signoff_6``: SIGNOFF PASS, 28 checks).
+
+Own checks on the final databases
+---------------------------------
+
+::
+
+    check_floorplan mpp_top (final): 0 failed      (M7: 0 signal and clock nets on reserved tracks)
+    VT SHARE PASS: mpp_top: SLVT 20.6% of cells, at most 32.0%
+    PASS every scan_in port named reaches only SI pins, whose SE pins follow scan_en, and every
+         scan_out port named comes from a partition's scan_out, which test_mode gates
+    SCAN SHIFT PASS: mpp_top, 20 chains, 35442 flops shifted, 389 s
+
+Flat timing across the hierarchy (``make flat-timing``, at 1.0416 ns, the top's and the
+partition's final netlists and extracted parasitics)::
+
+    FLAT TIMING FAIL: slow func: setup -143.2 ps (TNS -8458.6), hold -93.7 ps (TNS -5080.0), 2 failures
+    FLAT TIMING FAIL: slow shift: setup -1601.8 ps (TNS -20611.1), hold -93.7 ps (TNS -5080.0), 2 failures
+    FLAT TIMING FAIL: fast func: setup +132.8 ps (TNS 0.0), hold -47.4 ps (TNS -2719.1), 1 failures
+    FLAT TIMING FAIL: fast shift: setup -1223.6 ps (TNS -15855.3), hold -47.4 ps (TNS -2719.1), 2 failures
+
+    partition direction     setup_ps      hold_ps        (slow, func)
+    u_pe0    input            117.6        -93.7
+    u_pe0    output           106.3        220.1
+    u_pe2    input            219.2        -86.7
+    u_pe2    output          -143.2        203.9
+    u_pe3    input            -23.6        -16.5
+    u_pe3    output          -106.2        171.6
+
+The worst hold is inside the partitions, at their input registers (``u_pe0/u_io/beat_data[40]``),
+and the worst setup on partition outputs into the merge (``u_merge/g_hold[0].saved_bits[3]``): the
+mirror of the clock root step, which moved the top's registers earlier. The partitions' views gave
+the ECO neither miss. In shift mode, ``scan_out`` misses its 5 ns budget by up to 1.6 ns through the
+partitions' chains; not yet diagnosed.

@@ -12,131 +12,128 @@ arrival order. The block is built in ASAP7 as four copies of the hardened
 is to be signed off at 960 MHz (A0) and then taken to 1.0 GHz (B0) by
 timing ECO on the routed A0 database.
 
-![Top after global route: the band with the context-store row, the four partitions and the M7 stripes left for the chip's buses](doc/layout.png)
+![The routed top: the band along the north edge with the context-store row, the four partitions and the M7 stripes left for the chip's buses](doc/layout.png)
 
-The top after its global route (`top_groute_5`, `make readme-picture
-PICTURE_STAGE=grouted`): the band along the north edge with the nine
-context macros, the four partitions below it, and the M7 stripes that the
-chip keeps for its packet-buffer buses. The top has no detailed route yet.
+The routed top (`top_route_1`, `make readme-picture PICTURE_STAGE=final`):
+the band along the north edge with the nine context macros, the four
+partitions below it, and the M7 stripes that the chip keeps for its
+packet-buffer buses. This database is the ECO's, filled, without the hold
+routing round (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`. The machine that held the
-earlier databases was replaced, and both levels were rebuilt from the
-checkout with `make` (`pe_signoff_4`, `pe_signoff_5`, `top_cts_4`,
-`top_groute_5`). The partition's RTL is that of commit `928e96d`
-(unchanged since); the top's is that of commit `fafa3c8`, which registers
-the top's clock-gate enables. Each run record names its flow commit. Timing
-rests on the kit's typical-only SRAM and register file views (with a 10%
-derate), so every slack is an estimate. The partition is signed off
-(`pe_signoff_5`); the top is not.
+Figures come from the runs named in `runs/`. The partition's RTL is that
+of commit `928e96d` (unchanged since); the top's is that of commit
+`fafa3c8`. The partition is signed off (`pe_signoff_5`, confirmed on its
+rebuilt GDS in `pe_signoff_6`); the top has been through its detailed
+route, the timing ECO and its first whole sign-off run (`top_route_1`,
+flow of commit `039c7b7`, on the ECO's database without the hold routing
+round), which failed. Timing rests on the kit's typical-only SRAM and
+register file views (with a 10% derate), so every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS); top after global route, at 1.000 ns: setup -36.3 ps on nine crypto-return port paths, hold -13.0 ps in the stage (-51.3 ps read from its guides); not detail-routed | `pe_signoff_5`, `top_groute_5` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS); top not routed | `pe_b0_1` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: setup -30.7 ps at SS (4 input-port paths), hold -31.8 ps at FF (114 endpoints, partition outputs into the merge); flat across the hierarchy: setup -143.2 ps (SS, partition outputs into the merge), hold -93.7 ps (SS) and -47.4 ps (FF), in the partitions' input registers | `pe_signoff_5`, `top_route_1` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS); top: its ECO at 1.000 ns read setup -61.3 ps at SS; the top's B0 stage is written (`make b0-mpp_top`) and not run | `pe_b0_1`, `top_route_1` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
-| SLVT cells | at most 32% per level | partition 18.4% (signed off), top 21.1% (after its clock tree, `top_cts_3`) | `make vt-share-parse_engine VT_STAGE=final` |
+| SLVT cells | at most 32% per level | partition 18.4%, top 20.6% (final databases) | `make vt-share-LEVEL VT_STAGE=final` |
 | partition utilization | 46% | 47.5% routed, without fillers | `make check-floorplan-final-parse_engine` on `pe_signoff_5` |
-| outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2` |
+| outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2`, `make check-floorplan-final-mpp_top` |
 | channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_2` |
-| M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%) | floorplan of `8f25e50` |
+| M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%); no signal or clock wire on a reserved track in the routed top | `make check-floorplan-final-mpp_top` (`top_route_1`) |
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
-| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells) | `doc/plan.rst`, Sizes |
+| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells); sign-off's size check counts 49,100 at the top, over its 48,000 | `doc/plan.rst`, Sizes; `top_route_1` |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.62% at sign-off; top not measured | `pe_signoff_5` |
-| scan | full scan, 20 chains | signed-off partition: 4 chains, 5,325 flops shift; top: placed databases only | `make scan-shift-final-parse_engine` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | on the RTL of `fafa3c8`: 99.8% of lines and 99.0% of branches; at the top 29 of 30 and 18 of 20, in the partition 29 of 30 and 20 of 20 (the top's survivor is a proof that timed out) | `doc/verification.rst`, `pe_signoff_5` |
+| static IR drop | 1.5% per level | partition 0.62% at sign-off; top: IR_TOP | `pe_signoff_5`, `top_route_1` |
+| scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,442 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_route_1`) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines and 99.0% of branches; the top's draw 30 of 30 and 18 of 20, the partition's 29 of 30 and 20 of 20 | `doc/verification.rst`, `top_route_1` |
 
 ## Status
 
-The partition `parse_engine` is signed off at A0: `signoff run
-signoff/parse_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
-rebuilt partition (`pe_signoff_5`). It is signed off at B0 too: `signoff
-run signoff/parse_engine_b0.toml` gave SIGNOFF PASS with 29 checks passed
-at 1.000 ns, on a copy of that database after the B0 ECO, frozen against
-it (`pe_b0_1`). The top `mpp_top` is not
-signed off: on the RTL of `fafa3c8` it has been rebuilt through its clock
-tree and global route with no overflow (`top_cts_4`, `top_groute_5`); its
-detailed route, ECO, GDS and sign-off have not been run. RTL freeze has not
-been declared: the top has not been through the whole sign-off once.
+RTL freeze: declared at commit `fafa3c8` (top) and `928e96d` (partition),
+now that both levels have been through a whole sign-off run. From here an
+RTL change needs a reason from a report, a review or a failing test, and
+the bench's coverage runs in CI. The measured outline: die 449.66 x
+345.87 um (1.300:1); each partition 217.674 x 88.290 um, derived at 46%
+utilization (47.5% routed, without fillers); channels 11.72 um (column)
+and 11.88 um (row).
+
+The partition `parse_engine` is signed off at A0 (`pe_signoff_5`: SIGNOFF
+PASS, 28 checks) and at B0 (`pe_b0_1`: SIGNOFF PASS at 1.000 ns, 29
+checks). Its flow stages were run again in this pass and gave a
+byte-identical final database; the GDS, rewritten with a new date, signed
+off again (`pe_signoff_6`: SIGNOFF PASS, 28 checks).
+
+The top `mpp_top` is not signed off. Its first whole run (`top_route_1`,
+`signoff run signoff/mpp_top.toml`, on the ECO's database filled without
+the hold routing round) gave SIGNOFF FAIL:
+
+TOP_VERDICT
 
 Closed:
 
-- The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
-  with the second review's cases, and the two Murphi models of the context
-  protocol, which pass under `make model`.
-- The RTL of both levels at full size, six extractors per engine.
-- The self-checking bench and its reference model: all sixteen runs pass on
-  the RTL, 480 Mpps with and without a resume for every packet.
-- Constraints for `func` and `shift` at both levels, and the flow from
-  synthesis to GDS and views at both levels (`make signoff`).
-- The partition's sign-off at A0, rebuilt from the checkout
-  (`pe_signoff_5`). The ECO stage on the routed database swaps cells
-  between the kit's threshold-voltage flavours, so no wire moves; in this
-  build its one hold miss (a scan flop's `SI` pin at -0.17 ps, fed straight
-  from the flop before it, `pe_signoff_4`) was mended by the capturing
-  leaf's clock driver one flavour faster (+3.5 ps after).
-- The partition's B0 (`pe_b0_1`): `make b0-parse_engine` runs the ECO's
-  setup swaps on a copy of the signed-off A0 database (10 swaps, setup from
-  -12.7 to +0.7 ps at 1.000 ns), and `signoff/parse_engine_b0.toml` signs
-  it off at 1.000 ns with placement, logic and wires frozen against the A0
-  copy and a goal of at most 5% of instances touched (0.03%).
-- A routing round for hold delay cells after the swaps
-  (`flow/scripts/eco_route.tcl`), for misses that no swap reaches; it acts
-  only on real misses, since its first use (17 cells at an 8 ps margin)
-  rerouted the whole partition and stopped with DRT-1231.
-- The top's clock tree: the clock gates are split into 1,124 copies of at
-  most 16 registers that hang on the tree's leaves, and the partitions'
-  branches are balanced against the partition's insertion (`top_cts_2`).
-- The top's clock-gate enables and the context ring's state writes come
-  from registers (RTL of `fafa3c8`, reason in `top_cts_3`): setup at
-  global route went from -222.5 ps (`top_groute_3`, old RTL) to -36.8 ps
-  (`top_groute_4`) and -36.3 ps (`top_groute_5`, with the `scan_out`
-  exception).
-- The top's global route: 0 overflow, once the cells that repair leaves in
-  the strip below the bottom row move to the column channel's foot.
-- The functional mode's exceptions for the scan ports of the partitions'
-  chains, setup from `scan_in[15:0]` and to `scan_out[15:0]`, and their
-  proof script (`make scan-data-paths`, doc/verification.rst), which passed
-  on both placed netlists; the top has no final netlist yet.
-- The project's own checks, each seen to fail on a bad input: four-state
-  reset simulation, scan shift through every chain, floorplan and scan
-  targets at placement and on the routed databases, SLVT share, resume
-  latency, flat timing across the hierarchy, and the scan data paths.
+- The specification (`doc/interface.rst`, `doc/plan.rst`), the review
+  table, and the two Murphi models of the context protocol (`make model`).
+- The RTL of both levels at full size; the self-checking bench and its
+  reference model: all sixteen runs pass on the RTL and on both levels'
+  final netlists (gatesim), 480 Mpps with and without a resume for every
+  packet; coverage 99.8% of lines and 99.0% of branches, now in CI.
+- Constraints for `func` and `shift` at both levels, with the top's
+  clock-domain crossings and unread AHB attributes listed with their
+  reasons (structure and crossings pass with them, in a run of their own
+  on the same database).
+- The flow from synthesis to GDS and views at both levels (`make
+  signoff`), with the timing ECO on the routed database (flavour swaps at
+  the clock root, on data paths and at the clocks), its hold routing round
+  (delay cells, clock-driver resizes, nets in the route's violations) and
+  the B0 ECO at both levels (`make b0-parse_engine`, `make b0-mpp_top`).
+- The partition's sign-off at A0 and B0.
+- The top's detailed route: one marker left after 64 passes, a wire end
+  83 nm into a partition's M6 obstruction, which the routing round routes
+  again. The top's GDS passes the kit's DRC and the sign-off LVS trace.
+- The project's own checks on the routed top: floorplan and M7
+  reservation (0 failed), SLVT 20.6%, scan shift through all 20 chains,
+  the scan data paths' proof; each is seen to fail on a bad input.
 
 Open:
 
-- The top's detailed route, ECO, GDS, views and sign-off, flat timing
-  across the hierarchy and the top's static IR drop: not run on this RTL.
-  The rebuilt top's global route (`top_groute_5`) is the start for them.
-- B0 at the top: the partition's B0 views, the top's B0 ECO and its
-  sign-off configuration wait for the routed top.
-- The top's crypto return: its `tdata` and `tkeep` ports into the input
-  register of `u_crypto` are 36.3 ps short of setup at 1.000 ns and, on the
-  `tkeep` bits, 13.0 ps short of hold at the fast corner, after the global
-  route's repair. The input register is on a gated branch clocked after
-  the mean arrival that the port budgets count from, and the repair's hold
-  cells do not fit both windows (`top_cts_3`). The ECO's swaps may mend
-  part of it; otherwise the register wants a clock nearer the mean arrival.
-- The top's hold as read from its global-route guides (-51.3 ps on the
-  context store's register-file write pins, 345 endpoints) against -13.0 ps
-  in the stage: which is nearer the routed layout is not yet known.
-- The partition's registers are clocked 413.7 ps after its pin at the slow
-  corner at sign-off, 21.5 ps earlier than the abstract after its tree that
-  the top's tree was balanced against (`pe_signoff_4`); the top's registers
-  fed by the partitions lose that much hold. The six root delay buffers of
-  the top's register tree are R-flavour `BUFx4` cells, whose faster flavour
-  would take some of it back in the top's ECO; not done yet.
-- The top's output queue's entry gates behind `vec_out_ready` were 58.7 ps
-  short after the tree (`top_cts_4`) and met at global route; they are the
-  next class to watch.
-- The partition's flow gives `scan_en` the functional input budget, which
-  placement met by 14 ps in the first build and missed by 195 ps in the
-  second, where repair after the tree recovered it.
+- The top's hold routing round does not finish: its detailed route stops
+  with DRT-1231 on one register's `SE` pin
+  (`u_store/g_save[1].u_buffer/g_entry[1].low_bits[7]`), with no new cell
+  within 3 um of it, in three attempts (no free site beside the new cells;
+  one, with that pin's net routed again; two). Without the round, 114 endpoints miss hold at FF
+  by up to 31.8 ps, and clock pins see up to 95.4 ps of slew at TT
+  (limit 60).
+- The top's clock balance: the routed partitions' clock pins arrive 60 ps
+  earlier, and their registers 21.5 ps earlier inside, than the top's
+  tree was balanced for. The ECO moved the top's registers earlier (hold
+  -161.9 to -45.6 ps at SS before the data-path swaps), but flat timing
+  across the hierarchy reads -93.7 ps of hold at SS inside the
+  partitions' input registers, which the partitions' views did not show
+  to the ECO, and -143.2 ps of setup at SS on partition outputs into the
+  merge. The lasting fix is a top clock tree built against the routed
+  partition's insertion.
+- Setup: 4 input-port paths (`pkt_in_tdata` into `u_ingress/beat_data`,
+  -30.7 ps at 1.0416 ns); the ECO's setup swaps did not run on this
+  database (their window was then a worst slack of -50 ps, now a count of
+  300 endpoints).
+- Electrical: 127 pins over the 320 ps slew limit at SS (long wires behind
+  the global route's repair buffers), and 57 ports that meet logic with
+  no buffer.
+- `rtl` (the final netlist against the RTL): 25 registers on each side
+  have no partner (synthesis merged equal registers and named some after
+  other nets), and 2,631 registers' next states then compare as
+  different; `equiv` (final against synthesized) and gate simulation of
+  the bench on the final netlist pass.
+- Flat timing in `shift` mode reads up to -1.6 ns of setup on `scan_out`
+  against its 5 ns budget, through the partitions' chains; not yet
+  diagnosed.
+- B0 at the top: `make b0-mpp_top` and `signoff/mpp_top_b0.toml` are
+  written and wait for a top that meets A0.
 - The locked planned cell counts are twice the specification's estimates,
-  listed in `signoff/pending`.
+  listed in `signoff/pending`; the top's sign-off size check counts 49,100
+  cells against 48,000.
 
 ## Use
 
