@@ -405,6 +405,12 @@ Coverage and mutants
 --------------------
 
 Coverage and mutants are measured by the sign-off command on these runs.
+Since RTL freeze, CI runs the coverage check with the bench and the mutants
+(``signoff run signoff/mpp_top.toml --only lock,design,bench,coverage,mutants``),
+so that a change that drops lines or branches below 90% fails CI. In the
+top's first whole sign-off run (``top_route_1``) the top's draw caught 30
+of 30 mutants and 18 of 20 in control logic; the two survivors are the
+``high_read`` and ``low_read`` enables below.
 On the RTL of commit ``e2be0b2`` the runs reach 99.8% of lines and 99.0% of
 branches. With the tests added for the partition's draw (below), they catch
 30 of 30 of the top's drawn mutants and 18 of 20 in control logic.

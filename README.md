@@ -151,7 +151,8 @@ Verilator, Icarus Verilog, rumur (Debian) for `make model`, and the
 | `make place-parse_engine`, `make place-mpp_top` | the flow through placement, databases under `build/LEVEL/` |
 | `make gds-parse_engine views-parse_engine`, `make gds-mpp_top views-mpp_top` | the flow to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, SDC, netlist) |
 | `make b0-parse_engine`, `make signoff-parse_engine-b0` | the B0 timing ECO on a copy of the signed-off partition, its GDS, and its sign-off at 1.000 ns |
-| `make signoff` | both levels to GDS and the partition's B0 ECO, `signoff run` at the partition (A0 and B0) and then at the top, and every own check with its failing case (hours) |
+| `make b0-mpp_top`, `make signoff-mpp_top-b0` | the same for the top, on a copy of its A0 final database, with the partition's B0 views and GDS (not run yet) |
+| `make signoff` | both levels to GDS and the B0 ECOs, `signoff run` at the partition (A0 and B0) and then at the top (A0 and B0), and every own check with its failing case (hours) |
 | `make flat-timing`, `make latency`, `make check-floorplan-final-LEVEL`, `make scan-data-paths` | own checks on the routed databases |
 | `make xcheck` | four-state reset simulation in Icarus |
 
