@@ -180,3 +180,60 @@ and the worst setup on partition outputs into the merge (``u_merge/g_hold[0].sav
 mirror of the clock root step, which moved the top's registers earlier. The partitions' views gave
 the ECO neither miss. In shift mode, ``scan_out`` misses its 5 ns budget by up to 1.6 ns through the
 partitions' chains; not yet diagnosed.
+
+Sign-off
+--------
+
+``signoff run signoff/mpp_top.toml -j 8`` on that database, at 1.0416 ns (flow ``039c7b7``,
+configuration before ``e459ee1``)::
+
+    FAIL  size         fail cells: 49100 cells (at most 48000), buffers and ties aside; 32000 planned
+    FAIL  structure    fail unread_input: 13 unread inputs not listed under [[allow]]: ahb_haddr[0], ahb_haddr[1], ahb_hburst[0] ...
+    PASS  equiv        6 of 6
+    PASS  bench        16 of 16
+    PASS  coverage     3 of 3
+    PASS  gatesim      24 of 24
+    PASS  mutants      2 of 2
+    FAIL  rtl          fail registers: 2631 of 14135 registers' next states differ from the RTL
+                       fail macros: 38 of 2782 macro inputs differ from the RTL
+                       note: 25 registers of the RTL have no partner: u_store.high_select[6], release_tag[7], ...
+    PASS  lvs          7 of 7
+    FAIL  crossings    fail unlisted/func: 107 crossings with no [[crossing]] entry
+    PASS  placement    4 of 4
+    PASS  power        4 of 4
+    FAIL  electrical   fail slew/func/SS: 127 pins over; worst place16334/A 0.606 ns (at most 0.32)
+                       fail port_buffers: 57 ports meet logic with no buffer or pad between
+    PASS  parasitics   3 of 3
+    FAIL  slack        fail setup/func/SS: -0.030659 ns, pkt_in_tdata[483] to u_ingress/beat_data[483]/D; 4 of 31486 endpoints miss
+                       fail output_setup/func/SS: -0.000168 ns, u_egress/u_queue/out_data[155] to vec_out_data[155]
+                       fail hold/func/FF: -0.031766 ns, u_pe3/out_data[157] to u_merge/late_data[157]/D; 114 of 31498 endpoints miss
+    PASS  corners      11 of 11
+    PASS  drc          3 of 3
+    FAIL  clocks       fail port_skew/func/SS/pkt_clk: 0.085414 ns (at most 0.05208); 17 of 1770 port registers over
+                       fail slew/func/TT: 95.441 ps (at most 60), u_merge/g_hold[1].tag_bits[3]/CLK; 161 of 14142 pins over
+    PASS  constrained  19 of 19
+    PASS  exceptions   3 of 3
+    PASS  sdc          21 of 21
+    PASS  grid         7 of 7
+    FAIL  ir           fail drop/VDD: 3.6179 % (at most 1.5), 22.8 mV at u_store/g_word[2].u_rf/u_macro (196.096, 272.4)
+                       fail drop/VSS: 3.2129 % (at most 1.5), 20.2 mV at u_store/g_word[2].u_rf/u_macro (196.096, 272.016)
+
+``routing``, ``macros``, ``levels`` and ``record`` had not finished when this pass ended (after 1 h
+20 min), so the run has no verdict line; with the failures above it is a SIGNOFF FAIL.
+
+``structure`` and ``crossings`` failed on the configuration: the AHB-Lite attributes that the port
+ignores by specification, and the configuration port's crossings, had no entries. With them added
+(``e459ee1``, ``49d4fbc``), ``signoff run signoff/mpp_top.toml --only structure,crossings`` on the
+same database passed both (7 and 7 items; the scan inputs' entry is listed with its reason and not
+verified by the command). Every other failing item stands in ``signoff/pending``.
+
+What the run decided
+--------------------
+
+- The top's clock tree must be balanced against the routed partition (its views' insertion), not
+  the abstract after its tree: the ECO's clock root step moves the whole register tree, which
+  traded the partitions' outputs' hold for their inputs' (flat timing) and moved port registers
+  off the mean arrival (port skew).
+- The hold routing round's DRT-1231 on a pin with no new neighbour is not understood yet.
+- The band's power grid does not carry the context register files' current.
+- The top's synthesis should keep register names (``rtl``), and the top's ports need buffers.

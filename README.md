@@ -45,7 +45,7 @@ register file views (with a 10% derate), so every slack is an estimate.
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
 | cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells); sign-off's size check counts 49,100 at the top, over its 48,000 | `doc/plan.rst`, Sizes; `top_route_1` |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.62% at sign-off; top: IR_TOP | `pe_signoff_5`, `top_route_1` |
+| static IR drop | 1.5% per level | partition 0.62% at sign-off; top 3.62% on VDD and 3.21% on VSS at a context register file in the band (fails) | `pe_signoff_5`, `top_route_1` |
 | scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,442 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_route_1`) |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines and 99.0% of branches; the top's draw 30 of 30 and 18 of 20, the partition's 29 of 30 and 20 of 20 | `doc/verification.rst`, `top_route_1` |
 
@@ -69,7 +69,25 @@ The top `mpp_top` is not signed off. Its first whole run (`top_route_1`,
 `signoff run signoff/mpp_top.toml`, on the ECO's database filled without
 the hold routing round) gave SIGNOFF FAIL:
 
-TOP_VERDICT
+- passed: lock, design, bench, coverage, mutants (30 of 30, 18 of 20),
+  gatesim (24 runs on the final netlist), equiv, lvs, placement, power,
+  parasitics, corners, drc, sdc, constrained, exceptions, grid;
+- function and logic: `size` (49,100 cells against 48,000), `rtl`
+  (registers that synthesis merged or renamed have no partner), and
+  `structure` and `crossings`, which pass with the configuration's
+  unread-input and crossing entries added after this run (`--only
+  structure,crossings`, 7 and 7 items);
+- timing: `slack` (setup -30.7 ps at SS on four input-port paths, output
+  setup -0.17 ps, hold -31.8 ps at FF on 114 endpoints), `clocks` (clock
+  pin slew 95.4 ps at TT against 60; port skew 85.4 ps at SS against
+  52.1), `electrical` (127 pins over the 320 ps slew limit, 57 ports
+  without a buffer);
+- layout: `ir` (3.62% on VDD and 3.21% on VSS against 1.5%, at a context
+  register file in the band);
+- not finished when this pass ended: `routing`, `macros`, `levels`,
+  `record`.
+
+Each failing item stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -86,7 +104,8 @@ Closed:
 - The flow from synthesis to GDS and views at both levels (`make
   signoff`), with the timing ECO on the routed database (flavour swaps at
   the clock root, on data paths and at the clocks), its hold routing round
-  (delay cells, clock-driver resizes, nets in the route's violations) and
+  (delay cells, clock-driver resizes, nets in the route's violations; it
+  does not yet finish at the top, see Open) and
   the B0 ECO at both levels (`make b0-parse_engine`, `make b0-mpp_top`).
 - The partition's sign-off at A0 and B0.
 - The top's detailed route: one marker left after 64 passes, a wire end
@@ -129,6 +148,12 @@ Open:
 - Flat timing in `shift` mode reads up to -1.6 ns of setup on `scan_out`
   against its 5 ns budget, through the partitions' chains; not yet
   diagnosed.
+- Static IR drop at the top: 3.62% on VDD and 3.21% on VSS at a context
+  register file in the band (limit 1.5%), fed where the chip's M8 straps
+  cross the top's M7 straps (`doc/integration.rst`); the band's grid needs
+  reinforcing.
+- Clock port skew at the top: 85.4 ps at SS against 52.1 (17 of 1,770
+  port registers), after the ECO moved the register tree.
 - B0 at the top: `make b0-mpp_top` and `signoff/mpp_top_b0.toml` are
   written and wait for a top that meets A0.
 - The locked planned cell counts are twice the specification's estimates,
