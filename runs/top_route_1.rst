@@ -215,11 +215,12 @@ configuration before ``e459ee1``)::
     PASS  exceptions   3 of 3
     PASS  sdc          21 of 21
     PASS  grid         7 of 7
+    PASS  macros       11 of 11
     FAIL  ir           fail drop/VDD: 3.6179 % (at most 1.5), 22.8 mV at u_store/g_word[2].u_rf/u_macro (196.096, 272.4)
                        fail drop/VSS: 3.2129 % (at most 1.5), 20.2 mV at u_store/g_word[2].u_rf/u_macro (196.096, 272.016)
 
-``routing``, ``macros``, ``levels`` and ``record`` had not finished when this pass ended (after 1 h
-20 min), so the run has no verdict line; with the failures above it is a SIGNOFF FAIL.
+``routing``, ``levels`` and ``record`` had not finished when this pass ended (after 1 h
+30 min), so the run has no verdict line; with the failures above it is a SIGNOFF FAIL.
 
 ``structure`` and ``crossings`` failed on the configuration: the AHB-Lite attributes that the port
 ignores by specification, and the configuration port's crossings, had no entries. With them added

@@ -71,7 +71,7 @@ the hold routing round) gave SIGNOFF FAIL:
 
 - passed: lock, design, bench, coverage, mutants (30 of 30, 18 of 20),
   gatesim (24 runs on the final netlist), equiv, lvs, placement, power,
-  parasitics, corners, drc, sdc, constrained, exceptions, grid;
+  parasitics, corners, drc, sdc, constrained, exceptions, grid, macros;
 - function and logic: `size` (49,100 cells against 48,000), `rtl`
   (registers that synthesis merged or renamed have no partner), and
   `structure` and `crossings`, which pass with the configuration's
@@ -84,7 +84,7 @@ the hold routing round) gave SIGNOFF FAIL:
   without a buffer);
 - layout: `ir` (3.62% on VDD and 3.21% on VSS against 1.5%, at a context
   register file in the band);
-- not finished when this pass ended: `routing`, `macros`, `levels`,
+- not finished when this pass ended: `routing`, `levels`,
   `record`.
 
 Each failing item stands in `signoff/pending` with its figure.
