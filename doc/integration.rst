@@ -25,6 +25,23 @@ such drivers. The mean register arrival of each corner is written to
 ``reports/views_clock_CORNER.rpt`` (373.1, 270.7 and 210.3 ps for the
 routed partition).
 
+OpenROAD's timing model gives each output one clock-to-output arc, from the
+latest arrival at nominal delay (the session's derates are not in it). A
+parent that reads it times hold on the partition's outputs from that late
+arc, early-derated, while the early path is shorter: in the A0 partition at
+the slow corner, ``out_data[54]`` reaches its port at 550.1 ps (rise) on the
+max path and at 510.3 ps (fall) on the min path. ``flow/scripts/views_early.tcl``
+therefore writes an early view beside each late one
+(``parse_engine_CORNER_early.lib``): the same Liberty, with each output's
+clock-to-output tables moved down by the difference between its max and min
+arrival from the clock, rising and falling apart. The differences reach
+24.0 ps at the slow corner, 16.3 ps at the typical one and 11.9 ps at the fast
+one (``reports/views_early_CORNER.rpt``). The top's ECO stages read the early
+views for minimum delays (``read_liberty -min``). The sign-off command takes
+one Liberty per corner for a macro, the late one, so its hold figures on the
+partition's outputs stay optimistic by up to those amounts; flat timing
+across both levels (``make flat-timing``) is the check that covers them.
+
 Clocks and resets
 -----------------
 

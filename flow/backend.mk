@@ -77,6 +77,12 @@ $(PE)/views.done: $(PE)/final.odb $(call stamp,flow/scripts/views.tcl) $(call st
 	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=fast,views_fast)
 	touch $@
 
+# Early views: the late views with each output's clock-to-output arcs moved to its earliest arrival
+# (views_early.tcl), which the top's ECO reads for minimum delays.
+$(PE)/views_early.done: $(PE)/views.done $(call stamp,flow/scripts/views_early.tcl)
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_$(corner)) && ) true
+	touch $@
+
 # A views session that does not read its extraction back must refuse to write the views.
 .PHONY: check-views-bad
 check-views-bad: $(PE)/final.odb
@@ -140,6 +146,10 @@ $(PE)/b0/views.done: $(PE)/b0/final.odb $(call stamp,flow/scripts/views.tcl) $(c
 	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views,OUT=$(PE)/b0 SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_b0_$(corner)) && ) true
 	touch $@
 
+$(PE)/b0/views_early.done: $(PE)/b0/views.done $(call stamp,flow/scripts/views_early.tcl)
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,OUT=$(PE)/b0 SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_b0_$(corner)) && ) true
+	touch $@
+
 signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
 	$(SIGNOFF) run signoff/parse_engine_b0.toml -j $(FLOW_THREADS) --out build/signoff/parse_engine_b0
 
@@ -175,15 +185,21 @@ TOP_CLOCK_TRUNK := clkbuf_0_pkt_clk clkbuf_1_*_pkt_clk clkbuf_2_*_pkt_clk clkbuf
 TOP_CLOCK_BRANCH := clk*_u_pe0_* clk*_u_pe1_* clk*_u_pe2_* clk*_u_pe3_* clkbuf_partitions
 
 # The top's ECO reads the routed partition's views, which sign-off reads too.
-$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) $(PE)/views.done
-	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
+# Ports whose registers the port-skew step of the routing round leaves alone: the clocks, the
+# asynchronous resets (each through its synchronizer) and the test pins, held by case analysis in func.
+TOP_PORT_SKEW_SKIP := pkt_clk ahb_clk pkt_rst_n ahb_rst_n scan_en test_mode
+
+$(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) \
+		$(call stamp,flow/scripts/early_views.tcl) $(PE)/views.done $(PE)/views_early.done
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
 	$(call openroad_stage,mpp_top,eco_apply)
 
 $(TOP)/eco_route.odb: $(TOP)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
-	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) ECO_HOLD_CORNERS="slow fast")
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow fast" ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)")
 	rm -f $(TOP)/eco_route_access.txt
 	for attempt in 1 2 3; do \
-		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) openroad -exit -no_init -threads $(FLOW_THREADS) \
+		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0) \
+			openroad -exit -no_init -threads $(FLOW_THREADS) \
 			flow/scripts/eco_route_apply.tcl > $(TOP)/logs/eco_route_apply_$$attempt.log 2>&1 && exit 0; \
 		grep -o 'Pin .* does not have access point' $(TOP)/logs/eco_route_apply_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP)/eco_route_access.txt || true; \
 		grep -q 'DRT-1231' $(TOP)/logs/eco_route_apply_$$attempt.log || { tail -30 $(TOP)/logs/eco_route_apply_$$attempt.log; exit 1; }; \
@@ -238,10 +254,11 @@ signoff-mpp_top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PE)/views.do
 .PHONY: b0-mpp_top signoff-mpp_top-b0
 b0-mpp_top: $(TOP)/b0/final.gds
 
-$(TOP)/b0/final.odb $(TOP)/b0/final.def $(TOP)/b0/final.v &: $(TOP)/final.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) $(PE)/b0/views.done
+$(TOP)/b0/final.odb $(TOP)/b0/final.def $(TOP)/b0/final.v &: $(TOP)/final.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) \
+		$(call stamp,flow/scripts/early_views.tcl) $(PE)/b0/views.done $(PE)/b0/views_early.done
 	mkdir -p $(TOP)/b0
 	cp $(TOP)/final.odb $(TOP)/b0/a0_final.odb
-	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) OUT=$(TOP)/b0 CORNERS="slow typical fast" PARTITION_VIEWS=$(PE)/b0 ECO_FROM=a0_final ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)",eco_b0)
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) OUT=$(TOP)/b0 CORNERS="slow typical fast" PARTITION_VIEWS=$(PE)/b0 PARTITION_EARLY=1 ECO_FROM=a0_final ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)",eco_b0)
 	$(call openroad_stage,mpp_top,eco_apply,OUT=$(TOP)/b0 PARTITION_VIEWS=$(PE)/b0 ECO_FROM=a0_final ECO_TO=final,eco_apply_b0)
 
 $(TOP)/b0/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -14,6 +14,11 @@
 source flow/scripts/corners.tcl
 # The start database: the routed one in the flow, the signed-off A0 database for the B0 ECO (ECO_FROM).
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+# At the top, the partition's early views for minimum delays, where the stage asks for them
+# (PARTITION_EARLY=1, early_views.tcl)
+if {$level eq "mpp_top" && [info exists ::env(PARTITION_EARLY)] && $::env(PARTITION_EARLY)} {
+    source flow/scripts/early_views.tcl
+}
 read_stage $eco_from
 set_layers
 set_flow_dont_use
