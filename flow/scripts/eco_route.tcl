@@ -8,6 +8,11 @@
 # Like eco.tcl, this session only decides: it writes eco_route_changes.tcl, and eco_route_apply.tcl
 # makes the changes and routes them in a session of its own, on the database as it was read.
 source flow/scripts/corners.tcl
+# At the top, the partition's early views for minimum delays, where the stage asks for them
+# (PARTITION_EARLY=1, early_views.tcl)
+if {$level eq "mpp_top" && [info exists ::env(PARTITION_EARLY)] && $::env(PARTITION_EARLY)} {
+    source flow/scripts/early_views.tcl
+}
 read_stage eco
 set_layers
 set_flow_dont_use
@@ -28,6 +33,215 @@ foreach corner $corners {
 file delete $out/eco_route.spef
 set ::clock_tree_built 1
 read_constraints
+set changes {}
+set block [ord::get_db_block]
+
+# Each clock driver's next drive size, for the resizes below
+set next_size {
+    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
+    BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
+}
+
+# PORT SKEW
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival of
+# its clock's registers, at every corner (52.1 ps at 1.0416 ns). The top's tree leaves the registers
+# spread about 100 ps either side of that mean at the slow corner, and port registers at both ends:
+# the ingress's control registers on ungated leaves 88 ps early, the egress queue's output registers
+# behind clock-gate copies 69 ps late (a probe of the routed top after the flavour swaps, eco.odb: 38
+# of 1,881 port registers beyond the limit at the slow corner). Where a port register is off by more
+# than ECO_PORT_SKEW_PS (48 unless set, under the limit by the routing round's own change) at some
+# corner:
+# - early registers of one clock net get a buffer in front of their clock pins, the cell whose delay
+#   brings the group closest to the mean at every corner (tried in this session on the unrouted net);
+# - late registers get their clock driver one size up in the fastest flavour, where that brings them
+#   closer.
+# A change that lowers the worst setup slack at any corner is not made. Hold is repaired after it,
+# below, with the change in place. Ports in ECO_PORT_SKEW_SKIP (clocks, resets, test pins) are left out.
+set port_skew_ps [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 48.0}]
+set port_skip [expr {[info exists ::env(ECO_PORT_SKEW_SKIP)] ? $::env(ECO_PORT_SKEW_SKIP) : ""}]
+set clock_delay_index 0
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
+    # The registers' latencies as the SDC's helper gives them (both edges' early and late midway),
+    # {clock {pin {corner seconds}}}, macros left out.
+    proc port_latencies {} {
+        return [::clock_arrival::latencies [::clock_arrival::macros]]
+    }
+    set latencies [port_latencies]
+    set means [dict create]
+    dict for {clock pins} $latencies {
+        set sums [dict create]
+        dict for {pin by_corner} $pins {
+            dict for {corner seconds} $by_corner {
+                dict incr counts $clock,$corner
+                dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $seconds}]
+            }
+        }
+        dict for {corner sum} $sums {
+            dict set means $clock $corner [expr {$sum / [dict get $counts $clock,$corner]}]
+        }
+    }
+    # The registers on port paths: endpoints of the inputs' fan-out, start points of the outputs' fan-in
+    set port_instances [dict create]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $port_skip || $name in {VDD VSS}} continue
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set found [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $found {
+            set inst_name [get_full_name [$pin instance]]
+            if {$inst_name ne ""} {
+                dict set port_instances $inst_name 1
+            }
+        }
+    }
+    # Offsets in ps at each corner of each port register's clock pin
+    proc port_offsets {pin_names} {
+        global means
+        # The path iterators read arrivals as they stand: a search first, after any change.
+        sta::worst_slack_cmd max
+        sta::worst_slack_cmd min
+        set offsets [dict create]
+        foreach name $pin_names {
+            set pin [get_pins $name]
+            set vertex [lindex [$pin vertices] 0]
+            set edge [::clock_arrival::active_edge $vertex]
+            dict for {clock by_corner} [::clock_arrival::at_vertex $vertex $edge] {
+                if {![dict exists $means $clock]} continue
+                dict for {corner seconds} $by_corner {
+                    dict set offsets $name $corner [expr {($seconds - [dict get $means $clock $corner]) * 1e12}]
+                }
+            }
+        }
+        return $offsets
+    }
+    proc worst_offset {offsets} {
+        set worst 0.0
+        dict for {name by_corner} $offsets {
+            dict for {corner ps} $by_corner {
+                set worst [expr {max($worst, abs($ps))}]
+            }
+        }
+        return $worst
+    }
+    proc worst_setup {} {
+        global corners
+        set worst {}
+        foreach corner $corners {
+            lappend worst [sta::worst_slack_scene [sta::find_scene $corner] max]
+        }
+        return $worst
+    }
+    set off_pins {}
+    set early_by_net [dict create]
+    set late_by_net [dict create]
+    set port_pins 0
+    dict for {clock pins} $latencies {
+        dict for {pin by_corner} $pins {
+            set inst_name [get_full_name [$pin instance]]
+            if {![dict exists $port_instances $inst_name]} continue
+            incr port_pins
+            set name [get_full_name $pin]
+            set offsets [port_offsets [list $name]]
+            if {[worst_offset $offsets] <= $port_skew_ps} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set early 0
+            dict for {corner ps} [dict get $offsets $name] {
+                if {$ps < 0} { set early 1 }
+            }
+            if {$early} {
+                dict lappend early_by_net [$net getName] $name
+            } else {
+                dict lappend late_by_net [$net getName] $name
+            }
+        }
+    }
+    puts "port registers: $port_pins clock pins, early groups [dict size $early_by_net], late groups [dict size $late_by_net] beyond $port_skew_ps ps"
+    set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    dict for {net_name pin_names} $early_by_net {
+        set before [port_offsets $pin_names]
+        set setup_before [worst_setup]
+        incr clock_delay_index
+        set buffer_name eco_clock_delay_$clock_delay_index
+        # The buffer goes at the middle of its registers.
+        set xs {}
+        set ys {}
+        foreach name $pin_names {
+            set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set created [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin_names] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net -location [list $x $y]]
+        set inst [sta::sta_to_db_inst $created]
+        set best ""
+        set best_worst [worst_offset $before]
+        foreach cell $delay_cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set after [port_offsets $pin_names]
+            set setup_after [worst_setup]
+            set setup_ok 1
+            foreach b $setup_before a $setup_after {
+                if {$a < min(0.0, $b) - 1e-13} { set setup_ok 0 }
+            }
+            puts [format "  %s (%d registers): worst offset %.1f ps with %s%s" $net_name [llength $pin_names] [worst_offset $after] $cell [expr {$setup_ok ? "" : ", setup falls"}]]
+            if {$setup_ok && [worst_offset $after] < $best_worst} {
+                set best $cell
+                set best_worst [worst_offset $after]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "  %s: no delay cell brings it closer than %.1f ps; left" $net_name [worst_offset $before]]
+            # The trial buffer stays in this session only, as its fastest kind; nothing is written for it.
+            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells 0]]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        lappend changes [list eco_clock_delay $pin_names $best $buffer_name [format %.3f $x] [format %.3f $y]]
+        puts [format "  %s: %s in front of %d clock pins, worst offset %.1f to %.1f ps" $net_name $best [llength $pin_names] [worst_offset $before] $best_worst]
+    }
+    dict for {net_name pin_names} $late_by_net {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set before [port_offsets $pin_names]
+        if {![regexp {^([A-Z]+x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+            puts [format "  %s: driver %s not resized; left at %.1f ps" $net_name $master [worst_offset $before]]
+            continue
+        }
+        set setup_before [worst_setup]
+        set bigger [expr {[dict exists $next_size $size] ? [dict get $next_size $size] : $size}]
+        set best ""
+        set best_worst [worst_offset $before]
+        foreach candidate [lsort -unique [list ${size}_ASAP7_75t_SL ${bigger}_ASAP7_75t_SL]] {
+            if {$candidate eq $master} continue
+            $inst swapMaster [[ord::get_db] findMaster $candidate]
+            set after [port_offsets $pin_names]
+            set setup_ok 1
+            foreach b $setup_before a [worst_setup] {
+                if {$a < min(0.0, $b) - 1e-13} { set setup_ok 0 }
+            }
+            if {$setup_ok && [worst_offset $after] < $best_worst - 0.5} {
+                set best $candidate
+                set best_worst [worst_offset $after]
+            }
+        }
+        if {$best eq ""} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            puts [format "  %s: driver %s, no faster size or flavour brings it closer than %.1f ps; left" $net_name $master [worst_offset $before]]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        lappend changes [list eco_resize [$inst getName] $master $best]
+        puts [format "  %s: driver %s %s to %s, worst offset %.1f to %.1f ps" $net_name [$inst getName] $master $best [worst_offset $before] $best_worst]
+    }
+}
 
 # DELAY CELLS
 # The longer delay cell where the endpoint's setup room allows it, else a small buffer. Each adds
@@ -48,7 +262,6 @@ set endpoints {}
 foreach path_end $short {
     lappend endpoints [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
 }
-set changes {}
 set index 0
 set left 0
 foreach endpoint $endpoints {
@@ -89,10 +302,6 @@ puts "endpoints left without delay cells: $left"
 # routed again with the delay cells'. The routed top's ECO left 95.4 ps on clock-gate copies that drive
 # their registers over long wires (top_route_1).
 set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 56}]
-set next_size {
-    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
-    BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
-}
 if {[lsearch -exact $corners typical] >= 0} {
     set typical_scenes [list [sta::find_scene typical]]
     set worst_by_net [dict create]
@@ -125,7 +334,15 @@ if {[lsearch -exact $corners typical] >= 0} {
             continue
         }
         if {![dict exists $next_size $size]} {
-            puts [format "  clock net %s: %.1f ps, driver %s has no larger size here" $name $slew $master]
+            # The largest size: the fastest flavour at least, in the same footprint
+            if {$suffix eq "_ASAP7_75t_SL"} {
+                puts [format "  clock net %s: %.1f ps, driver %s has no larger size or faster flavour here" $name $slew $master]
+                continue
+            }
+            set faster ${size}_ASAP7_75t_SL
+            lappend changes [list eco_resize [$inst getName] $master $faster]
+            incr resizes
+            puts [format "  clock net %s: %.1f ps at the typical corner, %s %s to %s (largest size)" $name $slew [$inst getName] $master $faster]
             continue
         }
         set bigger [dict get $next_size $size]$suffix

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set changes {}
 set source [open $out/eco_route_changes.tcl]
 foreach line [split [read $source] \n] {
-    if {[string match eco_hold_cell* $line] || [string match eco_resize* $line]} {
+    if {[string match eco_hold_cell* $line] || [string match eco_resize* $line] || [string match eco_clock_delay* $line]} {
         lappend changes $line
     }
 }
@@ -66,6 +66,29 @@ proc eco_hold_cell {pin_name cell name} {
     }
     lappend new_cells $inst
     puts "[$inst getName] ($cell) in front of $pin_name"
+}
+# A buffer in front of the clock pins of port registers that the tree clocks early (eco_route.tcl,
+# PORT SKEW), at the middle of its registers
+proc eco_clock_delay {pin_names cell name x y} {
+    global new_cells
+    set pins [get_pins $pin_names]
+    if {[llength $pins] != [llength $pin_names]} {
+        error "ECO clock delay for $pin_names, of which the database holds [llength $pins]"
+    }
+    set created [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net -location [list $x $y]]
+    set inst [sta::sta_to_db_inst $created]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "insert_buffer made no cell for $name"
+    }
+    # The new net is part of the clock tree.
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && [$iterm isOutputSignal]} {
+            $net setSigType CLOCK
+        }
+    }
+    lappend new_cells $inst
+    puts "[$inst getName] ($cell) in front of [llength $pin_names] clock pins"
 }
 # A clock driver one size up (eco_route.tcl, CLOCK SLEW): its footprint changes, so it is legalized
 # and routed again like a new cell.
@@ -164,12 +187,6 @@ foreach inst $new_cells {
     }
 }
 puts "cells beside the new ones: $neighbours"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-    }
-}
 # Pins that an earlier attempt of this stage found without an access point (DRT-1231, gathered by the
 # make rule into eco_route_access.txt): their nets lose their wires too.
 if {[file exists $out/eco_route_access.txt]} {
@@ -185,8 +202,8 @@ if {[file exists $out/eco_route_access.txt]} {
         if {$iterm eq "NULL" || $iterm eq ""} {
             error "eco_route_access.txt names pin $pin_name, which the database does not hold"
         }
-        # Every signal net of the register and of the cells around it (within 2 um, in its row and the
-        # rows above and below) is routed again: rerouting the pin's own net alone met DRT-1231 again.
+        # Every net of the register and of the cells around it (within 2 um, in its row and the rows
+        # above and below), clock nets too, is routed again.
         set box [$pin_inst getBBox]
         set around 0
         foreach other [$block getInsts] {
@@ -198,13 +215,37 @@ if {[file exists $out/eco_route_access.txt]} {
             foreach other_iterm [$other getITerms] {
                 set net [$other_iterm getNet]
                 if {$net eq "NULL" || $net eq ""} continue
-                if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[$net getSigType] in {POWER GROUND}} continue
                 dict set touched [$net getName] $net
             }
         }
-        puts "pin $pin_name without an access point before: the signal nets of $around cells around it routed again"
+        # The register's own nets, wherever its neighbours' box ends
+        foreach own_iterm [$pin_inst getITerms] {
+            set net [$own_iterm getNet]
+            if {$net eq "NULL" || $net eq ""} continue
+            if {[$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+        puts "pin $pin_name without an access point before: the nets of $around cells around it, clock nets too, routed again"
     }
     close $access
+}
+# The last resort (ECO_ROUTE_ALL=1, the make rule's third attempt): every net but the supplies loses its
+# wires and is routed again along its guides, as in the first detailed route.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+    puts "every net routed again (ECO_ROUTE_ALL)"
+}
+# The wires of every net gathered above go, those of the pins without an access point too (before
+# 2026-12-22 this came ahead of that list, so that its nets kept their wires in every later attempt).
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+    }
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
