@@ -99,3 +99,48 @@ below 2.5 GB free, so that the sign-off run is kept). Started again on 8 threads
 No marker is left (the first build kept one short after 1 h 33 min), and the wire is 3.5% shorter
 (1,195,620 um before). The ECO, the hold routing round, fill, GDS and the sign-off are the next
 steps (``make final-mpp_top``, then ``make signoff-mpp_top``).
+
+Timing ECO and hold routing round (flow ``9ccb79c``)
+----------------------------------------------------
+
+The ECO of ``9ccb79c`` (flavour swaps, partitions read through their late views only) ran on this
+routed database::
+
+    after the swaps, 1.000 ns, detailed-route parasitics: setup -2.9 ps at SS, hold +7.7 ps at TT,
+    hold -3.0 ps at FF (against the 8 ps margin); 556 swaps
+
+The hold routing round then chose one delay cell and six leaf clock drivers one size up (``BUFx8``
+to ``BUFx10``). Its detailed route stopped five times with DRT-1231 (a pin with no access point in
+the worker's route box) on registers whose nets it had not touched, although each retry named
+those registers' nets for rerouting. The cause was in ``eco_route_apply.tcl``: the loop that
+destroys the wires of the listed nets ran before the list from the previous attempt's DRT-1231
+lines was read, so every retry routed exactly what the first had. With the list read first, the
+sixth attempt finished (rc 0, 28 minutes on 8 threads); its marker count was not read before the
+session ended.
+Fill, GDS and the sign-off of this database were not reached before the session ended, and the
+machine's build cache was lost with it; the databases above are gone, and the rebuild is made again
+from synthesis by ``make`` under the flow below.
+
+Early partition views and port skew (flow ``9730faa``)
+------------------------------------------------------
+
+Two findings from the same database went into the flow before the next build:
+
+- ``write_timing_model`` gives each partition output one arc, the late one, so the top's hold on
+  partition outputs read optimistic by the difference between a path's latest and earliest
+  arrival at the output (up to 24.0 ps at SS, 16.3 at TT, 11.9 at FF; 706 arcs moved). The new
+  early views (``views_early.tcl``, ``doc/integration.rst``) are read as the ``-min`` Liberty by
+  the top's ECO and routing round. On them the same ECO read hold -7.2 ps at FF (margin included)
+  and setup -3.0 ps at SS.
+- Port skew: a probe of the ECO database at SS read the top's registers at 674.2 ps mean over
+  14,033 registers; 38 of 1,881 port registers lay more than 52.1 ps from the mean, the worst
+  87.9 ps early (``u_ingress`` beat registers on leaf net 7) and 76.5 ps early
+  (``pkt_in_tready``, leaf net 19), and up to 69 ps late behind clock-gate copies on
+  ``u_queue``'s output data. The routing round now groups the port registers by clock net: an
+  early group gets a delay cell on its clock pins, tried in its place and kept only if the worst
+  offset improves and setup does not get worse; a late group gets a faster driver (the SL flavour,
+  or one size up). A decision-only trial on the database of the early-view ECO brought 8 early
+  groups within the limit (leaf net 7 from 87.9 to 7.9 ps with ``HB4xp67``, leaf net 19 from 76.5
+  to 6.3 ps) and 7 late groups (``out_clk_split51`` from 68.9 to 39.1 ps with an SL clock gate),
+  with 20 hold endpoints given delay cells and none left: 49 changes. That trial was not applied
+  or signed off.
