@@ -440,11 +440,12 @@ pins of two flops whose nets it had not touched; the partition now needs no dela
 ``top_route_1`` the round put 111 delay cells in front of 101 endpoints and resized 33 clock
 drivers.
 
-Where the detailed route stops with DRT-1231 (a pin with no access point inside a worker's route
-box), the make rule runs the apply step again, up to three times: the registers named in those
-lines lose the wires of all their nets, clock included, and so do the cells within 2 um of them;
-the third attempt (``ECO_ROUTE_ALL=1``) reroutes every signal net and keeps the guides. Until flow
-``9730faa`` the destroy loop ran before those names were read, so the retries repeated the first
+At the top, where the detailed route stops with DRT-1231 (a pin with no access point inside a
+worker's route box), the make rule runs the apply step again, three attempts in all: the pins
+named in those lines lose the wires of all their cell's nets, clock included, and so do the cells
+within 2 um; the third attempt (``ECO_ROUTE_ALL=1``) reroutes every signal net and keeps the
+guides. Until flow ``9730faa`` the destroy loop ran before those names were read, so the retries
+repeated the first
 attempt (``top_rebuild_1``).
 
 At the top (``ECO_PORT_SKEW=1``) the round's decision also treats port skew: the registers behind
