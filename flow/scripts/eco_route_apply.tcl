@@ -250,6 +250,24 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 
+# NON-DEFAULT RULES ON KEPT WIRES
+# Read back from the database, the clock tree's non-default rules (CTS_NDR_*, double spacing) make the
+# detailed router see the kept wires of nearly every such net as spacing violations, against the supply
+# rails and their neighbours, although the first detailed route ended on them with none: on the routed
+# partition, 171 of its 195 such nets stood in the 525 markers of a round that had rerouted 6 nets, and
+# the router's repair of those markers then stopped with DRT-1231 on pins far from any change. The nets
+# that keep their wires lose their rule for this route, and get it back before the database is written;
+# the nets routed again keep theirs. Sign-off holds such nets to the LEF's spacing.
+set kept_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || $rule eq ""} continue
+    if {[dict exists $touched [$net getName]]} continue
+    lappend kept_rules $net $rule
+    $net setNonDefaultRule NULL
+}
+puts "non-default rules taken off kept wires for this route: [expr {[llength $kept_rules] / 2}]"
+
 # DETAILED ROUTE
 detailed_route \
     -output_drc $out/reports/eco_route_drc.rpt \
@@ -257,5 +275,8 @@ detailed_route \
     -verbose 1
 if {![design_is_routed]} {
     error "nets are left unrouted after the ECO's route"
+}
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
 }
 write_db $out/eco_route.odb
