@@ -25,7 +25,8 @@ this layout, so the picture stands for it too.
 Figures come from the runs named in `runs/`. The partition's RTL is that
 of commit `928e96d` (unchanged since); the top's is that of commit
 `fafa3c8`. The partition is signed off (`pe_signoff_5`, `pe_signoff_6`,
-and at B0 `pe_b0_2`). The top's sign-off figures come from `top_eco_2`:
+and at B0 `pe_b0_2`), and again after a rebuild from synthesis under flow
+`9730faa` with the same figures (`pe_signoff_7`, at B0 `pe_b0_3`). The top's sign-off figures come from `top_eco_2`:
 the routed layout of `top_route_1` through the timing ECO of flow
 `a5c4c25` on partition views timed with their wires, filled without the
 hold routing round, signed off with the configuration of `9680618`. The
@@ -36,8 +37,8 @@ derate), so every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -10.7 ps at FF (58 endpoints), -6.3 ps at SS (1). Flat across the hierarchy (own check): setup -229.3 ps at SS into a partition input behind a 1,062 ps slew, hold -61.2 ps at SS from partition outputs into the merge | `pe_signoff_5`, `top_eco_2` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS, 30 checks); top: its A0 ECO, repairing at 1.000 ns, ended at setup -1.1 ps at SS; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_b0_2`, `top_eco_2` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -10.7 ps at FF (58 endpoints), -6.3 ps at SS (1). Flat across the hierarchy (own check): setup -229.3 ps at SS into a partition input behind a 1,062 ps slew, hold -61.2 ps at SS from partition outputs into the merge | `pe_signoff_5`, `pe_signoff_7`, `top_eco_2` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS, 30 checks); top: its A0 ECO, repairing at 1.000 ns, ended at setup -1.1 ps at SS; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_b0_2`, `pe_b0_3`, `top_eco_2` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
 | SLVT cells | at most 32% per level | partition 18.4%, top 20.6% (final databases) | `make vt-share-LEVEL VT_STAGE=final` |
@@ -64,7 +65,11 @@ derived at 46% utilization (47.5% routed, without fillers); channels
 The partition `parse_engine` is signed off at A0 (`pe_signoff_5`: SIGNOFF
 PASS, 28 checks; again on its rewritten GDS in `pe_signoff_6`) and at B0
 (`pe_b0_2`: SIGNOFF PASS at 1.000 ns, 30 checks, with the B0 ECO run
-again by make after ECO script edits: the same 10 swaps).
+again by make after ECO script edits: the same 10 swaps). The machine's
+build cache was lost between sessions, and `make` rebuilt the partition
+from synthesis in 62 minutes on 14 threads: it signed off again with the
+same figures at A0 (`pe_signoff_7`: SIGNOFF PASS, 28 checks) and B0
+(`pe_b0_3`: SIGNOFF PASS, 30 checks).
 
 The top `mpp_top` is not signed off. Its second whole run (`top_eco_2`)
 gave SIGNOFF FAIL:
