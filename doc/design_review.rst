@@ -302,3 +302,32 @@ through an independent review yet, and each is covered by the run named.
        shapes.
      - IR probes of the placed top (``doc/integration.rst``);
        ``top_rebuild_1``
+   * - The partition's views are written a second time for each corner
+       with every output's arcs moved to its earliest arrival, and the
+       top's ECO and hold routing round read them as the minimum view.
+     - The views carry one arc to each output, the late one, so the top's
+       hold on partition outputs read optimistic by up to 24.0 ps at SS
+       (flat timing read -61.2 ps of hold into the merge in
+       ``top_eco_2``).
+     - ``top_rebuild_1`` (ECO on the early views: -7.2 ps of hold at FF
+       with its margin); ``doc/integration.rst``
+   * - The hold routing round's retries destroy the wires of the pins
+       that the previous attempt named, after reading them.
+     - Every retry after DRT-1231 repeated the first attempt, because the
+       names were read after the wires had been destroyed.
+     - ``top_rebuild_1`` (sixth attempt finished)
+   * - The hold routing round takes the clock tree's non-default rules
+       off the wires it keeps, for its detailed route only.
+     - Read back from the database, those rules made the router see 171
+       of the partition's 195 rule nets as spacing violations (525
+       markers after rerouting 6 nets), and its repair stopped with
+       DRT-1231 on pins far from the change.
+     - Trial of one clock delay cell on the rebuilt partition: 16 markers
+       to none in 19 minutes (``runs/top_rebuild_2.rst``)
+   * - The top's port registers grouped by clock net get a clock delay
+       cell when early, and a faster clock driver when late.
+     - Port skew 90.2 ps at SS on 37 port registers against 52.1 ps
+       (``top_eco_2``); the tree does not balance port registers on
+       their own.
+     - Decision trial on ``top_rebuild_1``'s ECO database (15 groups
+       brought within 48 ps); ``top_rebuild_2``

@@ -20,3 +20,40 @@ there::
     global route, 1.000 ns, global-route parasitics:         setup -67.5 ps, hold -18.5 ps
     Total         11559994       1993640           17.25%             0 /  0 /  0     (overflow)
     Design area 90345 um^2 59% utilization.
+
+A trial of the routing round's clock delay cell, on the partition
+-----------------------------------------------------------------
+
+The top's routing round now inserts clock delay cells (``eco_clock_delay``), which no make run had
+applied. While the top routed, ``eco_route_apply.tcl`` was run by hand on a copy of the rebuilt
+partition's ECO database (``pe_signoff_7``), with one hand-written change: a ``BUFx2`` in front of
+three registers' clock pins of one leaf net (3 threads)::
+
+    eco_clock_delay_07584 (BUFx2_ASAP7_75t_R) in front of 3 clock pins
+    placed eco_clock_delay_07584 (BUFx2_ASAP7_75t_R) at 40.014 81.000
+    nets routed again: 6
+    [INFO DRT-0199]   Number of violations = 538.        (pass 0)
+    [INFO DRT-0199]   Number of violations = 525.
+    [ERROR DRT-1231] Pin u_extract/g_set\[1\].g_container\[11\].held\[4\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_io/out_data\[31\]$_DFF_P_/SE does not have access point
+
+The 525 markers lay on wires that the round had kept: 523 metal spacing, between clock nets and the
+supply rails or their neighbours, and 171 of the 195 nets in them carry the clock tree's
+non-default rules (the partition has 195 such nets in all). The first detailed route had ended on
+the same wires with no marker, and sign-off's routing and DRC checks pass them, so the router,
+reading the rules back from the database, judged kept wires by the rules' double spacing. Its
+repair of those markers rips up nets far from the change, and stopped on pins that then had no
+access point. A second attempt as the make rule runs it (the two pins' cells' nets destroyed)
+reached 796 markers in pass 0 and was stopped.
+
+With the rules taken off the kept wires for the route and put back before the database is written
+(flow ``62d1714``)::
+
+    non-default rules taken off kept wires for this route: 195
+    [INFO DRT-0199]   Number of violations = 16.         (pass 0)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 00:54:48, elapsed time = 00:18:58, memory = 12602.25 (MB), peak = 13420.85 (MB)
+
+The same script serves the top's round in this run: the running ``make`` reads it when it reaches
+that stage. It also explains ``top_route_1``'s first round on the partition, which stopped with
+DRT-1231 on the ``SE`` pins of two flops that it had not touched.
