@@ -21,6 +21,20 @@ there::
     Total         11559994       1993640           17.25%             0 /  0 /  0     (overflow)
     Design area 90345 um^2 59% utilization.
 
+Detailed route
+--------------
+
+Started at 16:46 on 10 threads::
+
+    [INFO DRT-0199]   Number of violations = 28516.      (pass 0, 24 min 35 s)
+    [INFO DRT-0199]   Number of violations = 4581.       (pass 1, 23 min 40 s)
+    28516 4581 3095 71 20 20 5 5 4 4 4 4 4 4 4 4 4 4 2 2 2 2 4 4 2 2 0   (27 passes)
+    Total number of vias = 841915.
+    [INFO DRT-0267] cpu time = 09:52:31, elapsed time = 01:10:09, memory = 21227.74 (MB), peak = 25652.84 (MB)
+
+The same passes, markers and via count as ``top_rebuild_1``, which took 57 min 39 s on 8 threads of
+the earlier machine: this machine is slower, not the route.
+
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
 
