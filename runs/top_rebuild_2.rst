@@ -35,6 +35,47 @@ Started at 16:46 on 10 threads::
 The same passes, markers and via count as ``top_rebuild_1``, which took 57 min 39 s on 8 threads of
 the earlier machine: this machine is slower, not the route.
 
+Timing ECO (flow ``9730faa``, early partition views)
+----------------------------------------------------
+
+The ECO read the partition's early views as the minimum view (3 minutes)::
+
+    before       slow     setup    -72.6 ps  tns   -8128.4 ps  hold      1.6 ps
+    before       typical  setup     69.1 ps  tns       0.0 ps  hold     -3.3 ps  hold tns      -4.7 ps
+    before       fast     setup    115.0 ps  tns       0.0 ps  hold    -17.4 ps  hold tns    -303.5 ps
+    setup swaps: 136; SLVT share after them: 21.5%
+    hold swaps: 199
+    clock swaps for hold: 2
+    after        slow     setup     -3.0 ps  tns      -3.2 ps  hold      1.9 ps
+    after        typical  setup     70.1 ps  tns       0.0 ps  hold      0.3 ps
+    after        fast     setup    115.5 ps  tns       0.0 ps  hold     -7.2 ps  hold tns     -10.8 ps
+    worst clock pin slew at the typical corner: 71.2 ps
+
+All at 1.000 ns, the B0 clock, against sign-off's 1.0416 ns at A0; the hold figures include the
+8 ps margin. They equal the decision trial of ``top_rebuild_1`` on the same views.
+
+Hold routing round: decision
+----------------------------
+
+::
+
+    port registers: 1859 clock pins, early groups 8, late groups 7 beyond 48.0 ps
+      clknet_leaf_7_pkt_clk: HB4xp67_ASAP7_75t_R in front of 3 clock pins, worst offset 87.9 to 7.9 ps
+      clknet_leaf_19_pkt_clk: HB4xp67_ASAP7_75t_R in front of 1 clock pins, worst offset 76.5 to 6.3 ps
+      u_egress/u_queue/out_clk_split51: driver ... ICGx5_ASAP7_75t_R to ICGx5_ASAP7_75t_SL, worst offset 68.9 to 39.1 ps
+    hold endpoints under 0 ps at the hold corners (slow fast): 20
+    endpoints left without delay cells: 0
+    ECO delay cells: 52, in build/mpp_top/eco_route_changes.tcl
+
+(lines shortened with ``...``). The clock slew step put six leaf clock buffers one size up
+(``BUFx8_SL`` to ``BUFx10_SL``, 57.8 to 70.5 ps at TT) and three clock-gate copies of ``u_store``'s
+save buffer 0, already at the largest size, to the SL flavour (``ICGx5_L`` to ``ICGx5_SL``, up to
+71.2 ps). The 52 changes: 8 clock delay cells (the early port groups), 28 hold delay cells in front
+of the 20 endpoints, and 16 driver swaps (7 late port groups, 6 leaf buffers, 3 clock-gate copies).
+
+Apply: 52 cells placed, 38 cells beside them, 204 nets routed again, and the clock tree's
+non-default rules taken off 8 kept nets for the route.
+
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
 

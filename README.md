@@ -105,22 +105,29 @@ purpose). On correct views the same routed layout needed no clock root
 move: the ECO's flavour swaps took setup at 1.000 ns from -92.3 ps to
 -1.1 ps.
 
-The rebuild (`top_rebuild_1`, in progress): the top from synthesis with
-the fixes that the two runs called for, each listed in
+The rebuild (`top_rebuild_1`, then `top_rebuild_2`): the top from
+synthesis with the fixes that the two runs called for, each listed in
 `doc/design_review.rst`: synthesis without memory inference (`rtl`),
 the tree balanced on the routed partition's views, port buffers,
 clock-gate copies over at most 8 registers, electrical repair after every
 timing repair round, and for IR drop the register files' M5 straps every
 1.08 um, the chip's M8 straps every 12 um a net (0.8 um wide, the same M8
-share as before) and the partition's supply pins in pieces. It has been
-through placement, the clock tree, the global route (no overflow;
--67.5 ps of setup and -18.5 ps of hold at 1.000 ns on the route's
-estimates, within the ECO's reach) and the detailed route, which ended
-with no marker in 58 minutes on 8 threads (the first build kept one
-short). Its databases are kept stage by stage in the build cache; the
-next steps are the ECO, the hold routing round, fill and GDS (`make
-final-mpp_top gds-mpp_top`) and the whole sign-off (`make
-signoff-mpp_top`).
+share as before) and the partition's supply pins in pieces. The first
+build (`top_rebuild_1`) went through placement, the clock tree, the
+global route (no overflow; -67.5 ps of setup and -18.5 ps of hold at
+1.000 ns on the route's estimates), the detailed route (no marker) and
+the ECO, whose hold routing round found the cause of its DRT-1231 stops
+(its retries destroyed the named nets' wires before reading the names).
+Its databases were lost with the machine's build cache before fill and
+sign-off. The second build (`top_rebuild_2`, `make` from synthesis on the
+rebuilt partition) reproduced it stage for stage through the detailed
+route (the same slack, overflow, markers and vias), and runs the ECO with
+three changes that the first one called for: the partition's early views
+as the minimum view (hold on partition outputs), port-skew repair in the
+routing round, and the clock tree's non-default rules taken off kept
+wires for the round's detailed route (they made the router see kept
+wires as violations and stop with DRT-1231; tried on the partition,
+`runs/top_rebuild_2.rst`). STATUS_LINE
 
 Closed:
 
@@ -151,30 +158,33 @@ Closed:
 
 Open:
 
-- The rebuild (`top_rebuild_1`): ECO, hold routing round, fill, GDS and
-  the whole sign-off (routed, no marker); then the top's B0 (`make
-  b0-mpp_top`, written, not run). Its clock tree balances the partition
-  branches but not the port registers, so port skew is likely to stay
-  open there too.
-- Hold at the top: -10.7 ps at FF on 58 endpoints in `top_eco_2`; the hold
-  routing round's detailed route stops with DRT-1231 on one register's
-  `SE` pin (`u_store/g_save[1].u_buffer/g_entry[1].low_bits[7]`) with or
-  without new cells near it, so its cause is in the incremental route
-  itself (the register's clock net keeps its wires; not yet tested).
+- The rebuild (`top_rebuild_2`): OPEN_LINE; then the top's B0 (`make
+  b0-mpp_top`, written, not run).
+- Hold at the top: -10.7 ps at FF on 58 endpoints in `top_eco_2`, the
+  last run signed off; the hold routing round that should take it stopped
+  there with DRT-1231. Both causes are fixed in the flow (the retries'
+  order, and the non-default rules on kept wires); the round has not yet
+  been signed off at the top.
 - Flat timing across the hierarchy: setup -229.3 ps at SS into `u_pe3`
   behind a 1,062 ps slew at its pin (one of the long wires below), and
   hold -61.2 ps at SS from partition outputs into the merge. The
   partition's views carry one arc from the clock to each output, the late
   one (464.7 ps early and 555.3 ps late for `out_data[26]`), so the top's
-  hold on partition outputs reads optimistic on the views, in the ECO and
-  in sign-off alike; flat timing is the check that sees it.
+  hold on partition outputs reads optimistic on the views; flat timing is
+  the check that sees it. The ECO and the hold routing round now read
+  early views, whose output arcs are moved to the earliest arrival (up to
+  24.0 ps earlier at SS); sign-off reads one Liberty a corner, the late
+  one, so its hold on partition outputs stays optimistic by up to that
+  much (`doc/integration.rst`).
 - Electrical: 123 pins over the 320 ps slew limit (long wires that timing
   repair left), 57 AHB inputs without a buffer; both addressed in the
   rebuild.
 - Clocks: clock pin slew 95.4 ps at TT (limit 60) behind clock-gate
   copies; port skew 90.2 ps at SS on 37 of 1,770 port registers (limit
-  52.1), from the register tree's spread, which no step yet balances for
-  the port registers on their own.
+  52.1), from the register tree's spread (`top_eco_2`). The rebuild has
+  copies over at most 8 registers, and its hold routing round gives port
+  registers that sit early a clock delay cell and those that sit late a
+  faster clock driver; neither is yet signed off.
 - `rtl`: 2,631 registers compare as different behind arrays that
   synthesis mapped as memories; the rebuild's synthesis leaves 68 in a
   probe, behind 32 bits of the ring's state array.
