@@ -127,7 +127,12 @@ as the minimum view (hold on partition outputs), port-skew repair in the
 routing round, and the clock tree's non-default rules taken off kept
 wires for the round's detailed route (they made the router see kept
 wires as violations and stop with DRT-1231; tried on the partition,
-`runs/top_rebuild_2.rst`). STATUS_LINE
+`runs/top_rebuild_2.rst`). At this commit it has been through the ECO
+(at 1.000 ns: setup -3.0 ps at SS, hold -7.2 ps at FF with the 8 ps
+margin) and the hold routing round's decision (52 changes: 28 hold delay
+cells, 8 clock delay cells for port skew, 16 clock driver swaps); the
+round's detailed route, fill, GDS and the whole sign-off come next
+(`make final-mpp_top gds-mpp_top`, then `make signoff-mpp_top`).
 
 Closed:
 
@@ -158,7 +163,8 @@ Closed:
 
 Open:
 
-- The rebuild (`top_rebuild_2`): OPEN_LINE; then the top's B0 (`make
+- The rebuild (`top_rebuild_2`): the hold routing round's detailed route,
+  fill, GDS and the whole sign-off; then the top's B0 (`make
   b0-mpp_top`, written, not run).
 - Hold at the top: -10.7 ps at FF on 58 endpoints in `top_eco_2`, the
   last run signed off; the hold routing round that should take it stopped
