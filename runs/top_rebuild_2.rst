@@ -76,6 +76,20 @@ of the 20 endpoints, and 16 driver swaps (7 late port groups, 6 leaf buffers, 3 
 Apply: 52 cells placed, 38 cells beside them, 204 nets routed again, and the clock tree's
 non-default rules taken off 8 kept nets for the route.
 
+Hold routing round: detailed route
+----------------------------------
+
+The first attempt stopped in its first pass, 11 minutes after it started::
+
+    [ERROR DRT-1231] Pin u_egress/u_queue/g_entry\[1\].entry_bits\[34\]$_DFF_P_/SE does not have access point
+
+That flop lies 16 um from the nearest new or resized cell and was not swapped by the ECO. Its
+``SE`` net (``net23180``, 50 pins, a scan-enable branch) has no pin within 4 um of a new cell in
+the same row and is not named in the route's last report, so it kept its wires: the stop is on a
+kept net, as in the partition trial below, here in the first pass. The make rule's second attempt destroys the wires of that
+flop's nets and of the cells within 2 um of it; its first pass ended at 2,362 markers
+(the first pass of the first build's round is not on record).
+
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
 

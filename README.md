@@ -130,8 +130,10 @@ wires as violations and stop with DRT-1231; tried on the partition,
 `runs/top_rebuild_2.rst`). At this commit it has been through the ECO
 (at 1.000 ns: setup -3.0 ps at SS, hold -7.2 ps at FF with the 8 ps
 margin) and the hold routing round's decision (52 changes: 28 hold delay
-cells, 8 clock delay cells for port skew, 16 clock driver swaps); the
-round's detailed route, fill, GDS and the whole sign-off come next
+cells, 8 clock delay cells for port skew, 16 clock driver swaps). The
+round's detailed route stopped in its first attempt with DRT-1231 on a
+kept net's pin 16 um from any change, and the make rule's second attempt
+was running at this commit; fill, GDS and the whole sign-off come next
 (`make final-mpp_top gds-mpp_top`, then `make signoff-mpp_top`).
 
 Closed:
