@@ -90,6 +90,19 @@ kept net, as in the partition trial below, here in the first pass. The make rule
 flop's nets and of the cells within 2 um of it; its first pass ended at 2,362 markers
 (the first pass of the first build's round is not on record).
 
+::
+
+    pin u_egress/u_queue/g_entry\[1\].entry_bits\[34\]$_DFF_P_/SE without an access point before: the nets of 29 cells around it, clock nets too, routed again
+    nets routed again: 264
+    non-default rules taken off kept wires for this route: 8
+    2362 83 18 1 1 0      (markers after each of 6 passes)
+    [INFO DRT-0267] cpu time = 03:23:42, elapsed time = 00:24:13, memory = 23166.38 (MB), peak = 26054.44 (MB)
+
+The second attempt ended with no marker in 24 minutes on 10 threads: the round's first complete
+detailed route at the top. Where the access point goes missing on a kept net is not settled; the
+router computes pin access anew in each session (OpenROAD issue 5867, "DRT: incremental Pin Access with
+odb callbacks", says as much), and a net that lost its wires is routed along new guides.
+
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
 

@@ -132,9 +132,10 @@ wires as violations and stop with DRT-1231; tried on the partition,
 margin) and the hold routing round's decision (52 changes: 28 hold delay
 cells, 8 clock delay cells for port skew, 16 clock driver swaps). The
 round's detailed route stopped in its first attempt with DRT-1231 on a
-kept net's pin 16 um from any change, and the make rule's second attempt
-was running at this commit; fill, GDS and the whole sign-off come next
-(`make final-mpp_top gds-mpp_top`, then `make signoff-mpp_top`).
+kept net's pin 16 um from any change; the make rule's second attempt,
+with that pin's neighbourhood rerouted, ended with no marker in 24
+minutes. Fill, GDS and the whole sign-off come next (`make final-mpp_top
+gds-mpp_top`, then `make signoff-mpp_top`).
 
 Closed:
 
@@ -149,8 +150,10 @@ Closed:
   reasons (structure and crossings pass).
 - The flow from synthesis to GDS and views at both levels, with the timing
   ECO on the routed database (flavour swaps at the clocks, on data paths
-  and at the partitions' clock branches), its hold routing round (it does
-  not yet finish at the top, see Open) and the B0 ECO at both levels.
+  and at the partitions' clock branches), its hold routing round (delay
+  cells for hold, clock delay cells and faster drivers for port skew; at
+  the top it finished in `top_rebuild_2` on its second attempt) and the
+  B0 ECO at both levels.
   Stages depend on content stamps of their inputs, so a checkout laid anew
   redoes only what changed.
 - The partition's sign-off at A0 and B0, and its views timed on their
@@ -165,14 +168,15 @@ Closed:
 
 Open:
 
-- The rebuild (`top_rebuild_2`): the hold routing round's detailed route,
-  fill, GDS and the whole sign-off; then the top's B0 (`make
+- The rebuild (`top_rebuild_2`): fill, GDS and the whole sign-off; then the top's B0 (`make
   b0-mpp_top`, written, not run).
 - Hold at the top: -10.7 ps at FF on 58 endpoints in `top_eco_2`, the
   last run signed off; the hold routing round that should take it stopped
-  there with DRT-1231. Both causes are fixed in the flow (the retries'
-  order, and the non-default rules on kept wires); the round has not yet
-  been signed off at the top.
+  there with DRT-1231. The flow now fixes the retries' order and takes
+  the non-default rules off kept wires, and in `top_rebuild_2` the round
+  routed with no marker on its second attempt; the first attempt's stop,
+  on a kept net's pin, is not explained, and the round is not yet signed
+  off at the top.
 - Flat timing across the hierarchy: setup -229.3 ps at SS into `u_pe3`
   behind a 1,062 ps slew at its pin (one of the long wires below), and
   hold -61.2 ps at SS from partition outputs into the merge. The
