@@ -103,6 +103,68 @@ detailed route at the top. Where the access point goes missing on a kept net is 
 router computes pin access anew in each session (OpenROAD issue 5867, "DRT: incremental Pin Access with
 odb callbacks", says as much), and a net that lost its wires is routed along new guides.
 
+Fill, GDS and views
+-------------------
+
+``finish.tcl`` placed 1,970,498 filler instances (design area 90,348 um2, 59%) and found no antenna
+violation; the GDS and the three views (one corner a session) followed by 19:03. The whole ``make``
+took 4 h 20 min from synthesis.
+
+Sign-off, in parts
+------------------
+
+The session's time did not allow one whole run (about two hours at the top), so ``signoff run
+signoff/mpp_top.toml`` ran in three parts, each with its own ``--out``, side by side: ``--only
+timing,layout,lvs,structure,crossings,size,equiv,lock,design`` (5 jobs), ``--only rtl,gatesim`` (4)
+and ``--only drc`` (4). The function checks that do not read the layout (bench, coverage, mutants)
+were not run; the RTL has not changed since ``top_eco_2``, where they passed. What the parts gave
+is below as each part ended.
+
+::
+
+    PASS  lock, structure, design, equiv, placement, crossings, grid, parasitics, corners, macros, lvs, power
+    FAIL  size         49128 cells (at most 48000), buffers and ties aside; 32000 planned   [pending]
+    FAIL  rtl          68 of 14207 registers' next states differ from the RTL             [pending]
+                       17 of 2782 macro inputs differ from the RTL                         [pending]
+    PASS  gatesim      24 of 24 items passed, 271 s
+    FAIL  electrical   capacitance: 3 pins over, worst eco_hold_2530538/Y 32.24 fF (at most 23.04)
+                       slew/func/SS: 82 pins over; worst eco_hold_2530538/Y 0.761 ns (at most 0.32),
+                       u_crypto/g_sender[1].u_sender/_4416_/A 0.7064 ns
+    FAIL  slack        hold/func/SS: -0.006675 ns, pkt_in_tvalid to u_ingress/beat_valid$_SDFF_PP0_/D; 4 of 32403 endpoints miss
+                       hold/func/TT: -0.004469 ns, the same path; 4 endpoints
+                       hold/func/FF: -0.008403 ns, u_crypto/resume_active$_SDFFE_PP0P_/QN to u_crypto/beat_valid$_SDFF_PP0_/SI; 9 endpoints
+
+Hold at 1.0416 ns went from -10.7 ps on 58 endpoints (``top_eco_2``) to -8.4 ps on 9 at FF. The
+worst SS and TT path starts at an input port and ends at ``u_ingress/beat_valid``, one of the
+registers that the routing round delayed by a clock delay cell for port skew (leaf net 7,
+``HB4xp67``): the decision kept that cell on setup and port skew alone, and did not read hold on the
+input paths it made longer. Two hold cells of the round (``eco_hold_2530538`` and
+``eco_hold_2830541``, placed at the die's west edge, x 2.5 and 1.5 um) drive 27 to 32 fF, over
+the 23 fF limit, with a 761 ps slew at SS: their loads are far from where the round put them.
+
+Flat timing across the hierarchy (``make flat-timing``, own check)
+------------------------------------------------------------------
+
+At 1.0416 ns, both levels' final netlists and SPEFs::
+
+    slow func:  setup -187.2 ps (TNS -1096.3), hold -48.1 ps (TNS -1835.4)
+    slow shift: setup +3969.0 ps,              hold -48.1 ps (TNS -1838.1)
+    fast func:  setup +144.4 ps,               hold -23.7 ps (TNS -1683.5)
+    fast shift: setup +4211.0 ps,              hold -23.7 ps (TNS -1691.7)
+
+Worse than sign-off on the views, as in ``top_eco_2`` (-229.3 and -61.2 at SS):
+
+- Setup: ``u_crypto/g_sender[1].u_sender/in_data[196]`` to ``u_pe3/u_io/beat_data[196]``. An
+  ``INVx4`` in the crypto sender drives the wire to ``u_pe3``'s input, which arrives with a
+  1,126.8 ps slew (377.4 ps on the wire) at the partition's first hold buffer. The top's
+  electrical repair does not see it: the partition's Liberty view sets no slew limit on its input
+  pins, and sign-off's electrical check at the top reads the same view. The top's flow needs a
+  slew limit on the partitions' input pins.
+- Hold: ``u_pe2/u_io/out_data[41]`` to ``u_merge/g_hold[0].data_bits[41]``: the launching flop's
+  clock arrives at 586.8 ps against the merge register's 729.9 ps, and the data takes 105.4 ps.
+  The routing round read this output through the early view and found hold met with its margin;
+  the difference between the early view and flat timing is not yet found.
+
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
 
