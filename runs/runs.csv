@@ -36,4 +36,4 @@ pe_b0_2,parse_engine,b0 eco and signoff,0.0007,0.0,0.0035,0,pass (3 of 3 judged)
 top_eco_2,mpp_top,signoff (second whole run),0.0,0.0,-0.0107,0,1 (M6 short),,routed database of top_route_1; views timed on their SPEF (dc7e4f5); ECO a5c4c25: 6 clock swaps (partition branches) 132 setup 52 hold 14 clock (228 changes); routing round stops with DRT-1231; final without it; SIGNOFF FAIL: 22 passed; failed routing slack (hold) record; open size rtl ir clocks electrical; flat -229.3 setup / -61.2 hold (SS); slack at 1.0416 ns
 pe_signoff_7,parse_engine,rebuilt from synthesis and signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,flow 9730faa on 14 threads after the build cache was lost; ECO 1 clock swap; no delay cell; SIGNOFF PASS parse_engine: 28 passed (record compared)
 pe_b0_3,parse_engine,b0 eco and signoff,0.0007,0.0,0.0035,0,pass (3 of 3 judged),5147,B0 ECO on the rebuilt A0 partition of pe_signoff_7: the same 10 flavour swaps; SIGNOFF PASS parse_engine_b0: 30 passed
-top_rebuild_2,mpp_top,hold routing round (in progress),-0.0030,-0.0032,-0.0072,0,0 after the detailed route,,flow 9730faa + 62d1714 on 10 threads after the build cache was lost; synthesis to detailed route as top_rebuild_1; ECO on early views (136 setup 199 hold 2 clock swaps); routing round 52 changes; first apply attempt DRT-1231 on a kept net's SE pin; slack at 1.000 ns with the 8 ps hold margin
+top_rebuild_2,mpp_top,signoff in three parts,0.0220,0.0,-0.0084,0,0 (drc pass),10661,flow 9730faa + 62d1714 on 10 threads; ECO on early views 136 setup 199 hold 2 clock swaps; routing round 52 changes (second apply attempt clean); FAIL electrical clocks(slew); OPEN size rtl slack(hold -8.4 FF) ir(1.67%); routing drc lvs pass; bench coverage mutants not run; flat -187.2 setup / -48.1 hold (SS); slack at 1.0416 ns

@@ -134,6 +134,32 @@ is below as each part ended.
                        hold/func/TT: -0.004469 ns, the same path; 4 endpoints
                        hold/func/FF: -0.008403 ns, u_crypto/resume_active$_SDFFE_PP0P_/QN to u_crypto/beat_valid$_SDFF_PP0_/SI; 9 endpoints
 
+The rest, as the parts ended (first part 74 min 41 s, ``drc`` 62 min)::
+
+    PASS  constrained, exceptions, sdc (21 of 21)
+    FAIL  clocks       14 of 17 items passed
+          fail pending/port_skew*: nothing fails under the pending row mpp_top:clocks:port_skew*: remove the row
+          fail slew/func/TT: 71.517 ps (at most 60), u_store/g_save[0].u_buffer/g_entry[1].low_bits[249]$_DFF_P_/CLK; 3 of 14135 pins over
+    OPEN  ir           drop/VDD: 1.6659 % (at most 1.5), 10.5 mV at u_store/g_word[2].u_rf/u_macro
+                       drop/VSS: 1.6587 % (at most 1.5), 10.4 mV at u_store/g_word[7].u_rf/u_macro
+    FAIL  routing      6 of 7 items passed
+          fail pending/rules*: nothing fails under the pending row mpp_top:routing:rules*: remove the row
+    FAIL  electrical   ... port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[4] to scan_out[7]
+    PASS  drc          3 of 3 items passed, 3708 s
+    SIGNOFF FAIL mpp_top (not signed off): 15 passed; failed: routing, clocks, electrical; open: size, ir, slack; ...
+
+Port skew passes (90.2 ps on 37 registers in ``top_eco_2``) and the routing check finds nothing
+(the M6 short of ``top_eco_2`` is gone), so those two pending rows were removed. Clock pin slew
+is down from 161 pins up to 95.4 ps to 3 pins at 71.5 ps, behind one clock-gate copy at the largest
+size. The rebuild's grid took the static drop from 3.62% and 3.21% to 1.67% and 1.66%, still over
+1.5%, at the same context register files.
+
+Own checks on the same databases: ``make vt-share-final`` (SLVT 18.4% in the partition, 21.3% at
+the top, PASS), ``make check-floorplan-final-mpp_top`` (0 failed: channels 11.718 and 11.880 um,
+outline 1.3001:1, M7 reservation 2,342 of 7,026 tracks), ``make check-floorplan-final-parse_engine``
+(utilization 47.5%), ``make latency`` (PASS) and ``make scan-shift-final-mpp_top`` (20 chains,
+35,435 flops, SCAN SHIFT PASS).
+
 Hold at 1.0416 ns went from -10.7 ps on 58 endpoints (``top_eco_2``) to -8.4 ps on 9 at FF. The
 worst SS and TT path starts at an input port and ends at ``u_ingress/beat_valid``, one of the
 registers that the routing round delayed by a clock delay cell for port skew (leaf net 7,

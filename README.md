@@ -18,7 +18,9 @@ The routed top (`top_route_1`, `make readme-picture PICTURE_STAGE=final`):
 the band along the north edge with the nine context macros, the four
 partitions below it, and the M7 stripes that the chip keeps for its
 packet-buffer buses. The ECO of `top_eco_2` changed only cell flavours on
-this layout, so the picture stands for it too.
+this layout, so the picture stands for it too. The rebuilt top
+(`top_rebuild_2`) has the same floorplan; drawn the same way, its denser
+M8 supply straps cover most of the picture, so it is not shown here.
 
 ## Targets and results
 
@@ -26,31 +28,32 @@ Figures come from the runs named in `runs/`. The partition's RTL is that
 of commit `928e96d` (unchanged since); the top's is that of commit
 `fafa3c8`. The partition is signed off (`pe_signoff_5`, `pe_signoff_6`,
 and at B0 `pe_b0_2`), and again after a rebuild from synthesis under flow
-`9730faa` with the same figures (`pe_signoff_7`, at B0 `pe_b0_3`). The top's sign-off figures come from `top_eco_2`:
-the routed layout of `top_route_1` through the timing ECO of flow
-`a5c4c25` on partition views timed with their wires, filled without the
-hold routing round, signed off with the configuration of `9680618`. The
-committed flow has since moved on to a rebuild of the top
-(`top_rebuild_1`, see Status), whose figures are named as its own. Timing
+`9730faa` with the same figures (`pe_signoff_7`, at B0 `pe_b0_3`). The
+top's figures come from `top_rebuild_2`: the top rebuilt from synthesis
+by `make` under flows `9730faa` and `62d1714` (its ECO on the partitions'
+early views and its hold routing round), on the top RTL of `fafa3c8`,
+signed off in parts (`runs/top_rebuild_2.rst`) with the configuration
+and pending rows of this commit. Earlier figures name their run
+(`top_eco_2`, the last whole sign-off run of the top). Timing
 rests on the kit's typical-only SRAM and register file views (with a 10%
 derate), so every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -10.7 ps at FF (58 endpoints), -6.3 ps at SS (1). Flat across the hierarchy (own check): setup -229.3 ps at SS into a partition input behind a 1,062 ps slew, hold -61.2 ps at SS from partition outputs into the merge | `pe_signoff_5`, `pe_signoff_7`, `top_eco_2` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS, 30 checks); top: its A0 ECO, repairing at 1.000 ns, ended at setup -1.1 ps at SS; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_b0_2`, `pe_b0_3`, `top_eco_2` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -8.4 ps at FF (9 endpoints), -6.7 ps at SS (4), -4.5 ps at TT (4). Flat across the hierarchy (own check): setup -187.2 ps at SS into a partition input behind a 1,127 ps slew, hold -48.1 ps at SS and -23.7 ps at FF from partition outputs into the merge | `pe_signoff_5`, `pe_signoff_7`, `top_rebuild_2` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS, 30 checks); top: its A0 ECO, repairing at 1.000 ns, ended at setup -3.0 ps at SS; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_b0_2`, `pe_b0_3`, `top_rebuild_2` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
-| SLVT cells | at most 32% per level | partition 18.4%, top 20.6% (final databases) | `make vt-share-LEVEL VT_STAGE=final` |
+| SLVT cells | at most 32% per level | partition 18.4%, top 21.3% (final databases) | `make vt-share-final` (`pe_signoff_7`, `top_rebuild_2`) |
 | partition utilization | 46% | 47.5% routed, without fillers | `make check-floorplan-final-parse_engine` on `pe_signoff_5` |
 | outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2`, `make check-floorplan-final-mpp_top` |
 | channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_2` |
-| M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%); no signal or clock wire on a reserved track in the routed top | `make check-floorplan-final-mpp_top` (`top_route_1`) |
+| M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%); no signal or clock wire on a reserved track in the routed top | `make check-floorplan-final-mpp_top` (`top_rebuild_2`) |
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
-| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells); sign-off's size check counts 49,100 at the top against its 48,000 (49,128 in the rebuild) | `doc/plan.rst`, Sizes; `top_eco_2` |
+| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells); sign-off's size check counts 49,128 at the top against its 48,000 | `doc/plan.rst`, Sizes; `top_rebuild_2` |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.62% at sign-off; top 3.62% on VDD and 3.21% on VSS at a context register file in the band (fails); the rebuild's grid took an IR probe of the placed top (own power estimate) from 1.84% to 0.84% for the top's own cells | `pe_signoff_5`, `top_eco_2` |
-| scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,442 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_route_1`) |
+| static IR drop | 1.5% per level | partition 0.62% at sign-off; top 1.67% on VDD and 1.66% on VSS at context register files in the band (open; 3.62% and 3.21% in `top_eco_2`) | `pe_signoff_7`, `top_rebuild_2` |
+| scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,435 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_rebuild_2`) |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines and 99.0% of branches; the top's draw 30 of 30 and 18 of 20, the partition's 29 of 30 and 20 of 20 | `doc/verification.rst`, `top_eco_2` |
 
 ## Status
@@ -71,26 +74,39 @@ from synthesis in 62 minutes on 14 threads: it signed off again with the
 same figures at A0 (`pe_signoff_7`: SIGNOFF PASS, 28 checks) and B0
 (`pe_b0_3`: SIGNOFF PASS, 30 checks).
 
-The top `mpp_top` is not signed off. Its second whole run (`top_eco_2`)
-gave SIGNOFF FAIL:
+The top `mpp_top` is not signed off. Its last whole run (`top_eco_2`)
+gave SIGNOFF FAIL. The rebuilt top (`top_rebuild_2`) was signed off in
+three parts side by side, since a whole run did not fit the session's
+time; the function checks that do not read the layout (bench, coverage,
+mutants) were not run on it (the RTL is that of `top_eco_2`, where they
+passed). What the parts gave at this commit:
 
-- passed (22): lock, design, structure, equiv, bench, coverage,
-  placement, gatesim, crossings, mutants (30 of 30, 18 of 20), grid,
-  lvs, power, macros, drc, parasitics, corners, constrained, exceptions,
-  sdc, levels, goals; every setup item at A0 passes;
-- function and logic: `size` (49,100 cells against 48,000), `rtl`
-  (2,631 registers compare as different behind arrays that synthesis
-  mapped as memories);
-- timing: `slack` (hold -10.7 ps at FF on 58 endpoints, -6.3 ps at SS on
-  1; and the two setup rows of `signoff/pending`, under which nothing
-  fails any more), `clocks` (clock pin slew 95.4 ps at TT against 60;
-  port skew 90.2 ps at SS against 52.1 on 37 port registers),
-  `electrical` (123 pins over the 320 ps slew limit, 57 AHB inputs
-  without a buffer);
-- layout: `ir` (3.62% on VDD and 3.21% on VSS against 1.5%, at a context
-  register file in the band), `routing` (the detailed route's one M6
-  short, which only the hold routing round would route again);
-- `record`: no row in `runs/signoff.csv` for a top that has not passed.
+- passed: lock, design, structure, equiv, placement, crossings, grid,
+  parasitics, corners, macros, lvs, power, gatesim; every setup item at
+  A0;
+- open (on the pending list): `size` (49,128 cells against 48,000),
+  `rtl` (68 registers and 17 register-file inputs compare as different,
+  against 2,631 with memory inference), `slack` (hold -8.4 ps at FF on 9
+  endpoints, -6.7 ps at SS on 4);
+- failed: `electrical` (82 pins over the 320 ps slew limit at SS and 3
+  over the capacitance limit, the worst two at hold cells that the routing
+  round placed far from their loads; and 4 scan outputs with no port
+  buffer, where the 57 AHB inputs of `top_eco_2` now have theirs);
+- `clocks`: port skew now passes (the routing round's clock delay cells
+  and faster drivers); clock pin slew 71.5 ps at TT on 3 pins against 60
+  (161 pins up to 95.4 ps in `top_eco_2`), behind one clock-gate copy
+  already at the largest size;
+- passed as well: constrained, exceptions, sdc, `routing` (no marker, no
+  open or short; the M6 short of `top_eco_2` is gone) and `drc` (run on
+  its own, 62 minutes);
+- open: `ir` (1.67% on VDD and 1.66% on VSS against 1.5%, at context
+  register files in the band; 3.62% and 3.21% in `top_eco_2`).
+
+The routing and port-skew rows of `signoff/pending`, under which nothing
+failed any more, are removed. Own checks on the same databases: floorplan
+and M7 reservation 0 failed (33.3% of the tracks), SLVT 21.3% at the top
+and 18.4% in the partition, scan shift through all 20 chains (35,435
+flops), resume latency within 5 cycles, flat timing as below.
 
 Each failing item stands in `signoff/pending` with its figure.
 
@@ -134,8 +150,8 @@ cells, 8 clock delay cells for port skew, 16 clock driver swaps). The
 round's detailed route stopped in its first attempt with DRT-1231 on a
 kept net's pin 16 um from any change; the make rule's second attempt,
 with that pin's neighbourhood rerouted, ended with no marker in 24
-minutes. Fill, GDS and the whole sign-off come next (`make final-mpp_top
-gds-mpp_top`, then `make signoff-mpp_top`).
+minutes. Fill, GDS and views followed; `make` took 4 h 20 min from
+synthesis, and the sign-off parts above were run on that database.
 
 Closed:
 
@@ -158,59 +174,52 @@ Closed:
   redoes only what changed.
 - The partition's sign-off at A0 and B0, and its views timed on their
   SPEF.
-- The top's detailed route (one marker left, a wire end 83 nm into a
-  partition's M6 obstruction), its GDS through the kit's DRC and the
-  sign-off LVS trace, and on `top_eco_2` every setup item at A0.
+- The rebuilt top's detailed route and hold routing round with no marker,
+  its GDS through the kit's DRC, the sign-off LVS trace and routing check,
+  port skew, and every setup item at A0 (`top_rebuild_2`).
 - The project's own checks on the routed top: floorplan and M7
-  reservation (0 failed), SLVT 20.6%, scan shift through all 20 chains,
+  reservation (0 failed), SLVT 21.3%, scan shift through all 20 chains,
   the scan data paths' proof, flat timing across the hierarchy; each is
   seen to fail on a bad input.
 
 Open:
 
-- The rebuild (`top_rebuild_2`): fill, GDS and the whole sign-off; then the top's B0 (`make
-  b0-mpp_top`, written, not run).
-- Hold at the top: -10.7 ps at FF on 58 endpoints in `top_eco_2`, the
-  last run signed off; the hold routing round that should take it stopped
-  there with DRT-1231. The flow now fixes the retries' order and takes
-  the non-default rules off kept wires, and in `top_rebuild_2` the round
-  routed with no marker on its second attempt; the first attempt's stop,
-  on a kept net's pin, is not explained, and the round is not yet signed
-  off at the top.
-- Flat timing across the hierarchy: setup -229.3 ps at SS into `u_pe3`
-  behind a 1,062 ps slew at its pin (one of the long wires below), and
-  hold -61.2 ps at SS from partition outputs into the merge. The
-  partition's views carry one arc from the clock to each output, the late
-  one (464.7 ps early and 555.3 ps late for `out_data[26]`), so the top's
-  hold on partition outputs reads optimistic on the views; flat timing is
-  the check that sees it. The ECO and the hold routing round now read
-  early views, whose output arcs are moved to the earliest arrival (up to
-  24.0 ps earlier at SS); sign-off reads one Liberty a corner, the late
-  one, so its hold on partition outputs stays optimistic by up to that
-  much (`doc/integration.rst`).
-- Electrical: 123 pins over the 320 ps slew limit (long wires that timing
-  repair left), 57 AHB inputs without a buffer; both addressed in the
-  rebuild.
-- Clocks: clock pin slew 95.4 ps at TT (limit 60) behind clock-gate
-  copies; port skew 90.2 ps at SS on 37 of 1,770 port registers (limit
-  52.1), from the register tree's spread (`top_eco_2`). The rebuild has
-  copies over at most 8 registers, and its hold routing round gives port
-  registers that sit early a clock delay cell and those that sit late a
-  faster clock driver; neither is yet signed off.
-- `rtl`: 2,631 registers compare as different behind arrays that
-  synthesis mapped as memories; the rebuild's synthesis leaves 68 in a
-  probe, behind 32 bits of the ring's state array.
-- IR drop at the top (`top_eco_2`): 3.62% on VDD and 3.21% on VSS at a
-  context register file (limit 1.5%). IR probes of the placed top found
-  two causes: the register files reach M5 through one or two straps each,
-  and the drop along the M7 straps between the chip's M8 feeds; and they
-  found that the analysis puts a partition's whole current at the middle
-  of its supply straps. The rebuild's grid and the partition's supply
-  pins in pieces answer all three (`doc/integration.rst`); sign-off has
-  not yet read them.
-- Size: 49,100 cells against sign-off's 48,000 (49,128 in the rebuild);
-  the locked planned cell counts are twice the specification's estimates,
-  listed in `signoff/pending`.
+- A whole sign-off run of the rebuilt top (`make signoff-mpp_top`, about
+  two hours), with the checks that its parts left out; then the top's B0
+  (`make b0-mpp_top`, written, not run).
+- Hold at the top: -8.4 ps at FF on 9 endpoints and -6.7 ps at SS on 4
+  (`top_rebuild_2`). The worst SS path runs from `pkt_in_tvalid` to a
+  register that the routing round's port-skew step delayed with a clock
+  delay cell: that step weighs setup and skew, not the hold of the input
+  paths that it lengthens. The round's first detailed route attempt
+  stopped with DRT-1231 on a kept net's pin, not explained; the second
+  routed clean.
+- Flat timing across the hierarchy (`top_rebuild_2`, own check): setup
+  -187.2 ps at SS into `u_pe3` behind a 1,127 ps slew from a crypto
+  sender's `INVx4`, and hold -48.1 ps at SS (-23.7 ps at FF) from
+  partition outputs into the merge. The partition's views set no slew
+  limit on its input pins, so the top's repair leaves such wires; and the
+  early views by which the ECO and the routing round read hold on
+  partition outputs still differ from flat timing by about 50 ps there,
+  for a reason not yet found. Sign-off reads one Liberty a corner, the
+  late one (`doc/integration.rst`).
+- Electrical: 82 pins over the 320 ps slew limit at SS and 3 over the
+  capacitance limit; the worst are two hold cells that the routing round
+  placed at the die's west edge, far from their loads, and long wires
+  into the partitions' inputs; 4 scan outputs without a port buffer.
+- Clocks: clock pin slew 71.5 ps at TT on 3 pins (limit 60) behind one
+  clock-gate copy already at the largest size.
+- `rtl`: 68 registers and 17 register-file inputs compare as different,
+  behind 33 bits of the ring's state array that the comparison pairs by
+  no name (2,631 with memory inference, `top_eco_2`).
+- IR drop at the top: 3.62% on VDD and 3.21% on VSS at a context register
+  file in `top_eco_2` (limit 1.5%); the rebuild's grid (register files'
+  M5 straps, denser M8 feeds, the partition's supply pins in pieces,
+  `doc/integration.rst`) took it to 1.67% on VDD and 1.66% on VSS
+  (`top_rebuild_2`), at the same register files.
+- Size: 49,128 cells against sign-off's 48,000; the locked planned cell
+  counts are twice the specification's estimates, listed in
+  `signoff/pending`.
 
 ## Use
 
