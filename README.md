@@ -79,7 +79,7 @@ gave SIGNOFF FAIL. The rebuilt top (`top_rebuild_2`) was signed off in
 three parts side by side, since a whole run did not fit the session's
 time; the function checks that do not read the layout (bench, coverage,
 mutants) were not run on it (the RTL is that of `top_eco_2`, where they
-passed). What the parts gave at this commit:
+passed), nor were levels, goals, faults, rebuilt and record. What the parts gave at this commit:
 
 - passed: lock, design, structure, equiv, placement, crossings, grid,
   parasitics, corners, macros, lvs, power, gatesim; every setup item at
