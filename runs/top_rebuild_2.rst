@@ -189,7 +189,11 @@ Worse than sign-off on the views, as in ``top_eco_2`` (-229.3 and -61.2 at SS):
 - Hold: ``u_pe2/u_io/out_data[41]`` to ``u_merge/g_hold[0].data_bits[41]``: the launching flop's
   clock arrives at 586.8 ps against the merge register's 729.9 ps, and the data takes 105.4 ps.
   The routing round read this output through the early view and found hold met with its margin;
-  the difference between the early view and flat timing is not yet found.
+  the difference between the early view and flat timing is not yet found. The slow early view
+  gives 509.5 ps from the partition's clock pin to ``out_data[41]`` at its smallest load (531.7 ps
+  in the late view), which holds the partition's own clock latency to that flop; flat timing's
+  launch clock reaches the flop at 586.8 ps from the top's clock port. The clock's arrival at
+  ``u_pe2``'s pin in each analysis is the next figure to read.
 
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------
