@@ -192,8 +192,14 @@ Worse than sign-off on the views, as in ``top_eco_2`` (-229.3 and -61.2 at SS):
   the difference between the early view and flat timing is not yet found. The slow early view
   gives 509.5 ps from the partition's clock pin to ``out_data[41]`` at its smallest load (531.7 ps
   in the late view), which holds the partition's own clock latency to that flop; flat timing's
-  launch clock reaches the flop at 586.8 ps from the top's clock port. The clock's arrival at
-  ``u_pe2``'s pin in each analysis is the next figure to read.
+  launch clock reaches the flop at 586.8 ps from the top's clock port. A probe of the same flat
+  session (``report_checks -format full_clock_expanded`` on that endpoint) reads the clock at
+  258.3 ps out of the top's last branch buffer ``clkbuf_u_pe2_3`` and at 323.0 ps out of the
+  partition's root buffer, so from the partition's pin to the flop's output the flat path takes
+  about 405 ps (to 665.6 ps) and to the partition's output pin about 433 ps (691.6 ps). The early
+  view's 509.5 ps is some 75 ps more than that: the hold that the top reads on partition outputs
+  through its views is optimistic by about that much here, and the cause lies in how the view
+  session times the partition's clock tree, not in the top. That is the next thing to read.
 
 A trial of the routing round's clock delay cell, on the partition
 -----------------------------------------------------------------

@@ -200,8 +200,11 @@ Open:
   partition outputs into the merge. The partition's views set no slew
   limit on its input pins, so the top's repair leaves such wires; and the
   early views by which the ECO and the routing round read hold on
-  partition outputs still differ from flat timing by about 50 ps there,
-  for a reason not yet found. Sign-off reads one Liberty a corner, the
+  partition outputs give a clock-to-output arc about 75 ps longer than
+  the flat path from the partition's clock pin (509.5 against about
+  433 ps for `u_pe2`'s `out_data[41]` at SS), so hold there reads
+  optimistic on the views; the view session's timing of the partition's
+  clock tree is the lead, not yet read. Sign-off reads one Liberty a corner, the
   late one (`doc/integration.rst`).
 - Electrical: 82 pins over the 320 ps slew limit at SS and 3 over the
   capacitance limit; the worst are two hold cells that the routing round
