@@ -324,6 +324,17 @@ through an independent review yet, and each is covered by the run named.
        DRT-1231 on pins far from the change.
      - Trial of one clock delay cell on the rebuilt partition: 16 markers
        to none in 19 minutes (``runs/top_rebuild_2.rst``)
+   * - The partition's views are written from an SDC without output
+       loads, and a views session stops if an output carries one; each
+       input pin of the views gets the libraries' 320 ps slew limit.
+     - The SDC's 10 fF output load stayed in the output nets' reduced
+       parasitics and in every clock-to-output table (67 ps at the
+       median at SS, 92 ps at most): hold into the top read optimistic,
+       the cause of flat timing's -48.1 ps against sign-off's -8.4 ps in
+       ``top_rebuild_2``. A partition input took a 1,127 ps slew that no
+       view limit showed.
+     - ``runs/views_fix_1.rst`` (probes, the failing session without the
+       switch); ``top_rebuild_3``
    * - The top's port registers grouped by clock net get a clock delay
        cell when early, and a faster clock driver when late.
      - Port skew 90.2 ps at SS on 37 port registers against 52.1 ps

@@ -12,8 +12,17 @@ Hand-off views
 LEF abstract, Liberty at the slow, typical and fast corners, the final
 netlist, the SPEF of each corner and the SDC of each mode under
 ``build/handoff/``. The Liberty views are written one corner per session and
-from an SDC without a driving cell, so that a clock-to-output is never taken
-from the wrong corner. Each session extracts the routed layout, writes the
+from an SDC without a driving cell and without output loads
+(``SDC_VIEW``), so that a clock-to-output is never taken from the wrong
+corner and holds no load but the one that its table names. An output load
+set by the SDC stays in the reduced parasitics of the output nets, and
+``write_timing_model`` counted it into every delay table: the views before
+``views_fix_1`` put each clock-to-output 67 ps too late at the median at the
+slow corner (92 ps at most), and a session now stops if an output carries a
+load from the SDC. Each input pin of the views carries a slew limit of
+320 ps, the cell libraries' ``default_max_transition``, which the parent's
+repair and sign-off then keep; the views' setup and hold constraints are
+scalars, so a slow input slew would otherwise go unseen at the parent. Each session extracts the routed layout, writes the
 SPEF and reads it back before timing: OpenROAD's extraction alone does not
 reach the timer, which then counts every net at its pins' capacitance only.
 The views written that way before 2026-12-22 had the partition's register

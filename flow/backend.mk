@@ -72,25 +72,31 @@ $(PE)/reports/final.png: $(PE)/final.odb $(call stamp,flow/scripts/save_image.tc
 # The test pins stay free, so that the views keep their arcs for the top's shift mode.
 # The files keep the names of the placed abstract, which the top reads until it switches to these.
 $(PE)/views.done: $(PE)/final.odb $(call stamp,flow/scripts/views.tcl) $(call stamp,constraints/parse_engine/func.sdc)
-	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=slow,views_slow)
-	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=typical,views_typical)
-	$(call openroad_stage,parse_engine,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=fast,views_fast)
+	$(call openroad_stage,parse_engine,views,SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=slow,views_slow)
+	$(call openroad_stage,parse_engine,views,SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=typical,views_typical)
+	$(call openroad_stage,parse_engine,views,SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=fast,views_fast)
 	touch $@
 
 # Early views: the late views with each output's clock-to-output arcs moved to its earliest arrival
 # (views_early.tcl), which the top's ECO reads for minimum delays.
 $(PE)/views_early.done: $(PE)/views.done $(call stamp,flow/scripts/views_early.tcl)
-	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_$(corner)) && ) true
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_$(corner)) && ) true
 	touch $@
 
-# A views session that does not read its extraction back must refuse to write the views.
+# A views session that does not read its extraction back, or reads an SDC with output loads (no
+# SDC_VIEW), must refuse to write the views.
 .PHONY: check-views-bad
 check-views-bad: $(PE)/final.odb
 	mkdir -p $(PE)/views_case $(PE)/logs
 	ln -sf $(abspath $(PE)/final.odb) $(PE)/views_case/final.odb
-	! LEVEL=parse_engine OUT=$(PE)/views_case THREADS=3 CORNERS=fast SDC_NO_DRIVER=1 SDC_TEST_FREE=1 \
+	! LEVEL=parse_engine OUT=$(PE)/views_case THREADS=3 CORNERS=fast SDC_VIEW=1 SDC_TEST_FREE=1 \
 		VIEWS_CASE=tests/cases/views_no_spef.tcl openroad -exit -no_init -threads 3 flow/scripts/views.tcl > $(PE)/logs/views_case.log 2>&1
 	grep -q 'drivers with loads have no parasitics' $(PE)/logs/views_case.log
+	! test -e $(PE)/views_case/parse_engine_fast.lib
+	rm -f $(PE)/views_case/parse_engine_fast.lib
+	! LEVEL=parse_engine OUT=$(PE)/views_case THREADS=3 CORNERS=fast SDC_TEST_FREE=1 \
+		openroad -exit -no_init -threads 3 flow/scripts/views.tcl > $(PE)/logs/views_case_load.log 2>&1
+	grep -q 'from the SDC, which the view would count into its arcs' $(PE)/logs/views_case_load.log
 	! test -e $(PE)/views_case/parse_engine_fast.lib
 
 # STAGE TIMING
@@ -143,11 +149,11 @@ $(PE)/b0/final.gds: $(PE)/b0/final.def $(PE)/b0/klayout.lyt
 # The B0 partition's views for the top's B0 ECO and sign-off, one corner a session as for A0. Only
 # flavours changed, so the LEF is that of A0 and is written again only for completeness.
 $(PE)/b0/views.done: $(PE)/b0/final.odb $(call stamp,flow/scripts/views.tcl) $(call stamp,constraints/parse_engine/func.sdc)
-	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views,OUT=$(PE)/b0 SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_b0_$(corner)) && ) true
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views,OUT=$(PE)/b0 SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_b0_$(corner)) && ) true
 	touch $@
 
 $(PE)/b0/views_early.done: $(PE)/b0/views.done $(call stamp,flow/scripts/views_early.tcl)
-	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,OUT=$(PE)/b0 SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_b0_$(corner)) && ) true
+	$(foreach corner,$(PE_CORNERS),$(call openroad_stage,parse_engine,views_early,OUT=$(PE)/b0 SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_early_b0_$(corner)) && ) true
 	touch $@
 
 signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
@@ -233,7 +239,7 @@ $(TOP)/reports/final.png: $(TOP)/final.odb $(call stamp,flow/scripts/save_image.
 
 # Hand-off views and parasitics of the routed top, one corner a session
 $(TOP)/views.done: $(TOP)/final.odb $(call stamp,flow/scripts/views.tcl) $(call stamp,constraints/mpp_top/func.sdc)
-	$(foreach corner,slow typical fast,$(call openroad_stage,mpp_top,views,SDC_NO_DRIVER=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_$(corner)) && ) true
+	$(foreach corner,slow typical fast,$(call openroad_stage,mpp_top,views,SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_$(corner)) && ) true
 	touch $@
 
 $(foreach stage,$(ROUTED_STAGES),$(TOP)/reports/$(stage)_timing_1000.rpt): $(TOP)/reports/%_timing_1000.rpt: $(TOP)/%.odb $(call stamp,flow/scripts/report_stage.tcl)

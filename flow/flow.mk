@@ -105,10 +105,10 @@ PARTITION_VIEWS := build/parse_engine
 abstract-parse_engine: $(CTS_VIEWS)/parse_engine.lef $(CTS_VIEWS)/parse_engine_slow.lib $(CTS_VIEWS)/parse_engine_typical.lib $(CTS_VIEWS)/parse_engine_fast.lib
 
 $(CTS_VIEWS)/parse_engine.lef $(CTS_VIEWS)/parse_engine_slow.lib &: build/parse_engine/cts.odb $(call stamp,flow/scripts/abstract.tcl) $(call stamp,flow/scripts/load.tcl) $(call stamp,constraints/parse_engine/func.sdc)
-	$(call openroad_stage,parse_engine,abstract,VIEWS=$(CTS_VIEWS) LIB_CORNER=slow SDC_NO_DRIVER=1 SDC_TEST_FREE=1,abstract_slow)
+	$(call openroad_stage,parse_engine,abstract,VIEWS=$(CTS_VIEWS) LIB_CORNER=slow SDC_VIEW=1 SDC_TEST_FREE=1,abstract_slow)
 
 $(CTS_VIEWS)/parse_engine_%.lib: build/parse_engine/cts.odb $(call stamp,flow/scripts/abstract.tcl) $(call stamp,flow/scripts/load.tcl) $(call stamp,constraints/parse_engine/func.sdc)
-	$(call openroad_stage,parse_engine,abstract,VIEWS=$(CTS_VIEWS) LIB_CORNER=$* SDC_NO_DRIVER=1 SDC_TEST_FREE=1,abstract_$*)
+	$(call openroad_stage,parse_engine,abstract,VIEWS=$(CTS_VIEWS) LIB_CORNER=$* SDC_VIEW=1 SDC_TEST_FREE=1,abstract_$*)
 
 # The top links on the partition's views, so a new view rebuilds the top from its netlist.
 export PARTITION_VIEWS

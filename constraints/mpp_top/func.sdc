@@ -38,8 +38,12 @@ set_timing_derate -early 0.90 -cell_delay $regfile_cells
 set_timing_derate -late 1.10 -cell_delay $regfile_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Left out for the top's own timing views (SDC_VIEW), which write_timing_model would count into every
+# arc, as on the partition.
+if {![info exists ::env(SDC_VIEW)] || !$::env(SDC_VIEW)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 10 [all_outputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

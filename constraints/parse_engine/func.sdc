@@ -28,11 +28,16 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # DRIVERS AND LOADS
-# Timing views are written without the driver, which would otherwise be counted into every arc.
-if {![info exists ::env(SDC_NO_DRIVER)] || !$::env(SDC_NO_DRIVER)} {
+# Timing views are written from this SDC under SDC_VIEW, without the input driver and without the
+# output load, since write_timing_model counts either into every arc. The load enters through the
+# output nets' reduced parasitics, which keep it once the SDC's port budgets have timed the design: on
+# the A0 partition at SS, out_data[41] (an INVx1 behind 0.3 fF of wire) got a clock-to-output table of
+# 531.7 ps at 0.72 fF, the session's arrival under the 10 fF load (527.8 ps), some 75 ps over the path at
+# the load of the table (views_fix_1 in runs/).
+if {![info exists ::env(SDC_VIEW)] || !$::env(SDC_VIEW)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -11,13 +11,16 @@
 # register at its place, so that the tree builder clusters and balances the copies with the registers.
 # Afterwards (gate_clock.tcl) each copy takes its placeholder's place on the leaf net, one cell delay
 # ahead of its registers.
+#
+# A copy is also split while its registers spread over more than 40 um (half the perimeter of their
+# box): the count alone left the last copies of the context store's low gates over 5 or 6 registers
+# across 95 to 113 um, and three clock pins behind one of them at 71.5 ps at the typical corner
+# (top_rebuild_2), where the copies within 40 um stayed under the limit.
 set split_limit 8
+set split_span_um 40.0
 
 proc halve {sinks} {
-    global split_limit
-    if {[llength $sinks] <= $split_limit} {
-        return [list $sinks]
-    }
+    global split_limit split_span_um block
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -27,6 +30,10 @@ proc halve {sinks} {
     }
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span_um [expr {double($spread_x + $spread_y) / [$block getDbUnitsPerMicron]}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $split_limit && $span_um <= $split_span_um)} {
+        return [list $sinks]
+    }
     set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
     set keyed {}
     foreach sink $sinks {

@@ -27,42 +27,12 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2.0 -min_distanc
 # PORT BUFFERS
 # Once the scan chains are stitched (this file's second reading, in global placement), each input and
 # output port gets a buffer of its own, which placement puts beside it, so that no port meets logic
-# directly: in the first sign-off, 57 AHB inputs did (top_route_1). The scan ports keep their direct
-# connection to the chains' ends and the test-mode gates, which scan_data_paths.py checks, so their
-# buffers are taken out again.
+# directly: in the first sign-off, 57 AHB inputs did (top_route_1). The scan ports keep theirs too:
+# with them taken out, as until top_rebuild_2, sign-off's port check found scan_out[4] to [7] driven
+# straight from the chains' last gates. scan_data_paths.py traces the chains through buffers.
 if {[info procs stitch_chain] ne ""} {
     set cells_before [llength [$block getInsts]]
     buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
     set inserted [expr {[llength [$block getInsts]] - $cells_before}]
-    set unbuffered 0
-    foreach bterm [$block getBTerms] {
-        set port [$bterm getName]
-        if {![string match scan_in* $port] && ![string match scan_out* $port]} continue
-        set net [$bterm getNet]
-        if {[$bterm getIoType] eq "INPUT"} {
-            set loads [$net getITerms]
-            if {[llength $loads] != 1} continue
-            set buffer [[lindex $loads 0] getInst]
-            if {![string match BUF* [[$buffer getMaster] getName]]} continue
-            set out_net [[$buffer findITerm Y] getNet]
-            foreach load [$out_net getITerms] {
-                if {[$load getInst] eq $buffer} continue
-                $load disconnect
-                $load connect $net
-            }
-        } else {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || $driver eq ""} continue
-            set buffer [$driver getInst]
-            if {![string match BUF* [[$buffer getMaster] getName]] || [llength [$net getITerms]] != 1} continue
-            set in_net [[$buffer findITerm A] getNet]
-            $bterm disconnect
-            $bterm connect $in_net
-            set out_net $net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out_net
-        incr unbuffered
-    }
-    puts "port buffers: $inserted inserted, $unbuffered of them taken out again at scan ports"
+    puts "port buffers: $inserted inserted"
 }

@@ -52,9 +52,18 @@ if {[llength $bare]} {
 }
 
 # CONSTRAINTS
-# The SDC comes without the driving cell (SDC_NO_DRIVER), which write_timing_model would count into every arc.
+# The SDC comes without the input driver and the output load (SDC_VIEW), which write_timing_model would
+# count into every arc.
 set ::clock_tree_built 1
 read_constraints
+foreach port [all_outputs] {
+    foreach min_max {min max} {
+        set load [expr {[sta::port_ext_pin_cap $port $min_max] + [sta::port_ext_wire_cap $port $min_max]}]
+        if {$load != 0} {
+            error "output [get_full_name $port] carries a $min_max load of $load from the SDC, which the view would count into its arcs"
+        }
+    }
+}
 
 # The registers' mean clock arrival from the clock pin in ps, which the top's clock tree is balanced against
 file mkdir $out/reports
@@ -64,6 +73,41 @@ close $arrival_report
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# INPUT SLEW LIMIT
+# write_timing_model gives each input a scalar setup and hold constraint and no slew limit, so the top
+# could drive a partition input with any slew: flat timing of top_rebuild_2 found 1,127 ps at u_pe3's
+# in_data[196] behind an INVx4, where the view had no limit for the top's repair or sign-off to see.
+# Each input pin gets the cell libraries' limit (default_max_transition, 320 ps at every corner), with
+# which the partition's own cells were built and timed. A bus takes it on each of its bits; the supply
+# pins take none.
+set input_slew_limit 320
+set file [open $out/${level}_$corner.lib]
+set lines [split [read $file] \n]
+close $file
+set rewritten {}
+set limited 0
+set group ""
+set input_names [dict create]
+foreach port [all_inputs] {
+    dict set input_names [get_full_name $port] 1
+}
+foreach line $lines {
+    lappend rewritten $line
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group name]} continue
+    if {$group eq "pin" && [dict exists $input_names $name] && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+        lappend rewritten "${indent}max_transition : $input_slew_limit;"
+        incr limited
+    }
+}
+set inputs [llength [all_inputs]]
+if {$limited != $inputs} {
+    error "$limited input pins of the view got a slew limit, where the design has $inputs inputs"
+}
+set file [open $out/${level}_$corner.lib w]
+puts -nonewline $file [join $rewritten \n]
+close $file
+puts "slew limit of $input_slew_limit ps on $limited input pins"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
     write_sdc $out/$level.sdc

@@ -38,6 +38,15 @@ and pending rows of this commit. Earlier figures name their run
 rests on the kit's typical-only SRAM and register file views (with a 10%
 derate), so every slack is an estimate.
 
+After these figures, `runs/views_fix_1.rst` found the partition's
+Liberty views 67 ps too late at the median on every clock-to-output at
+SS (the SDC's 10 fF output load stayed in them), and without a slew
+limit on their inputs. The views are now written without the load and
+with a 320 ps input limit, and the top is being rebuilt on them
+(`top_rebuild_3`); until its figures replace these, the top's hold on
+partition outputs in the table reads optimistic by about that much, as
+flat timing showed.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -8.4 ps at FF (9 endpoints), -6.7 ps at SS (4), -4.5 ps at TT (4). Flat across the hierarchy (own check): setup -187.2 ps at SS into a partition input behind a 1,127 ps slew, hold -48.1 ps at SS and -23.7 ps at FF from partition outputs into the merge | `pe_signoff_5`, `pe_signoff_7`, `top_rebuild_2` |
