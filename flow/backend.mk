@@ -195,13 +195,17 @@ TOP_CLOCK_BRANCH := clk*_u_pe0_* clk*_u_pe1_* clk*_u_pe2_* clk*_u_pe3_* clkbuf_p
 # asynchronous resets (each through its synchronizer) and the test pins, held by case analysis in func.
 TOP_PORT_SKEW_SKIP := pkt_clk ahb_clk pkt_rst_n ahb_rst_n scan_en test_mode
 
+# Hold is read at every corner: top_rebuild_2 signed off with -6.7 ps at SS and -4.5 ps at TT on
+# input registers behind the routing round's port-skew clock delay cells, which the round's session had
+# read as met before the cells' wires were routed; the round's 6 ps margin covers that estimate, and the
+# one-cell repairs of -7.6 ps that ended at -8.4 ps at FF.
 $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) \
 		$(call stamp,flow/scripts/early_views.tcl) $(PE)/views.done $(PE)/views_early.done
-	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_SETUP=1 ECO_HOLD_CORNERS="slow fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_SETUP=1 ECO_HOLD_CORNERS="slow typical fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
 	$(call openroad_stage,mpp_top,eco_apply)
 
 $(TOP)/eco_route.odb: $(TOP)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
-	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow fast" ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)")
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)")
 	rm -f $(TOP)/eco_route_access.txt
 	for attempt in 1 2 3; do \
 		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0) \

@@ -55,11 +55,17 @@ proc eco_hold_cell {pin_name cell name} {
         error "ECO delay cell for $pin_name, which the database does not hold"
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
+    # At the pin itself: the corner of the pin's instance put the cells in front of a partition's pins
+    # at the partition's south-west corner, at the die's west edge up to 150 um from their pins, where
+    # they broke the slew and capacitance limits (top_rebuild_2).
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "ECO delay cell for $pin_name, whose pin has no shape to place it by"
+    }
     set dbu [$block getDbUnitsPerMicron]
     # insert_buffer appends a number to the names that it is given, and returns the new cell.
     set created [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
-        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
     set inst [sta::sta_to_db_inst $created]
     if {$inst eq "NULL" || $inst eq ""} {
         error "insert_buffer made no cell for $pin_name"
