@@ -125,14 +125,28 @@ puts "clock gates: [llength $gates] split into [llength $gate_copies] ([join [lm
 # takes 0.45 fF against the copy's 2.06. Four placeholders a copy matched the load and narrowed the
 # registers' spread before repair (166 to 149 ps), but after repair setup came out at -228.5 ps against
 # -123.4 with one (top_cts_2), so the flow keeps one.
+# Two sinks at one point are one to the tree builder, which left the second without a clock net: two
+# copies' centres fell on the same point once copies were also split by span (gate_placeholder_1323
+# and _1554, top_rebuild_3's first start). A placeholder whose point is taken moves east by a
+# nanometre at a time until no other cell stands at that point.
 set placeholder_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
 set placeholders {}
 set number 0
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    dict set taken [$inst getLocation] 1
+}
 foreach clone $gate_copies {
     set clock_pin [$clone findITerm CLK]
     set clock_net [$clock_pin getNet]
     set placeholder [odb::dbInst_create $block $placeholder_master gate_placeholder_$number]
-    $placeholder setLocation {*}[$clone getLocation]
+    lassign [$clone getLocation] x y
+    while {[dict exists $taken [list $x $y]]} {
+        incr x
+    }
+    dict set taken [list $x $y] 1
+    $placeholder setLocation $x $y
     $placeholder setPlacementStatus PLACED
     [$placeholder findITerm CLK] connect $clock_net
     $clock_pin disconnect
