@@ -178,7 +178,7 @@ $(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,flow/scripts/cts.tcl) $(call stam
 	$(call openroad_stage,mpp_top,cts,$(BACKEND_ENV))
 
 $(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,flow/scripts/global_route.tcl) $(call stamp,flow/mpp_top/route_layers.tcl) $(call stamp,flow/mpp_top/route_fixes.tcl)
-	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV))
+	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV) GR_KEEP_CLOCK_TREE=1)
 
 $(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,flow/scripts/route.tcl)
 	$(call openroad_stage,mpp_top,route,$(BACKEND_ENV))

@@ -26,6 +26,35 @@ global_route \
     -verbose
 estimate_parasitics -global_routing
 
+# CLOCK TREE HELD (GR_KEEP_CLOCK_TREE=1)
+# The tree is built and balanced, at the top against the partitions' clock pins, before this stage, so
+# its cells stay as they are through the repairs here: each cell that drives a clock net is held with
+# the database's dont-touch flag, and let go again before the database is written, for the ECO's own clock steps. At
+# the top, the setup repair here had swapped 35 of the tree's buffers (the root chain and upper levels)
+# to SLVT: the input ports' budgets are timed from a register's clock, so speeding that clock up shows
+# as gain on the input paths, while it moved the top's registers 140 to 190 ps earlier against the
+# partitions and the macros' clocks and took setup from about 0 after the tree to -192.6 ps
+# (top_rebuild_3's first global route). The partition's flow, signed off without it, does not set it.
+set held_clock_cells {}
+if {[info exists ::env(GR_KEEP_CLOCK_TREE)] && $::env(GR_KEEP_CLOCK_TREE)} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend held_clock_cells [$iterm getInst]
+            }
+        }
+    }
+    set held_clock_cells [lsort -unique $held_clock_cells]
+    if {[llength $held_clock_cells] == 0} {
+        error "GR_KEEP_CLOCK_TREE: no cell drives a clock net"
+    }
+    foreach inst $held_clock_cells {
+        $inst setDoNotTouch 1
+    }
+    puts "clock tree held: [llength $held_clock_cells] cells"
+}
+
 # ELECTRICAL REPAIR
 # Each incremental route takes the level's congestion settings too. Without them, at the top, whose
 # overflow the congestion iterations cannot clear, the first incremental route had not ended after 80
@@ -95,6 +124,11 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
+if {[llength $held_clock_cells]} {
+    foreach inst $held_clock_cells {
+        $inst setDoNotTouch 0
+    }
+}
 write_guides $out/grouted.guide
 if {[info exists session_blockage]} {
     odb::dbObstruction_destroy $session_blockage
