@@ -28,31 +28,62 @@ estimate_parasitics -global_routing
 
 # CLOCK TREE HELD (GR_KEEP_CLOCK_TREE=1)
 # The tree is built and balanced, at the top against the partitions' clock pins, before this stage, so
-# its cells stay as they are through the repairs here: each cell that drives a clock net is held with
-# the database's dont-touch flag, and let go again before the database is written, for the ECO's own clock steps. At
-# the top, the setup repair here had swapped 35 of the tree's buffers (the root chain and upper levels)
-# to SLVT: the input ports' budgets are timed from a register's clock, so speeding that clock up shows
-# as gain on the input paths, while it moved the top's registers 140 to 190 ps earlier against the
-# partitions and the macros' clocks and took setup from about 0 after the tree to -192.6 ps
-# (top_rebuild_3's first global route). The partition's flow, signed off without it, does not set it.
+# its cells stay as they are through the repairs here. Each buffer and inverter that drives a clock net
+# is held with the database's dont-touch flag, and let go again before the database is written, for
+# the ECO's own clock steps. Clock gates cannot be held so, since repair then may not buffer their
+# enable nets (RSZ-3006 at the top); each keeps its master instead, put back after each repair that
+# changed it. At the top, the setup repair here had swapped 35 of the tree's buffers
+# (the root chain and upper levels) to SLVT: the input ports' budgets are timed from a register's
+# clock, so speeding that clock up shows as gain on the input paths, while it moved the top's
+# registers 140 to 190 ps earlier against the partitions and the macros' clocks and took setup from
+# about 0 after the tree to -192.6 ps (top_rebuild_3's first global route). The partition's flow,
+# signed off without it, does not set it.
 set held_clock_cells {}
+set clock_gate_masters [dict create]
 if {[info exists ::env(GR_KEEP_CLOCK_TREE)] && $::env(GR_KEEP_CLOCK_TREE)} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-                lappend held_clock_cells [$iterm getInst]
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match ICG* [$master getName]]} {
+                dict set clock_gate_masters [$inst getName] [$master getName]
+            } else {
+                lappend held_clock_cells $inst
             }
         }
     }
     set held_clock_cells [lsort -unique $held_clock_cells]
     if {[llength $held_clock_cells] == 0} {
-        error "GR_KEEP_CLOCK_TREE: no cell drives a clock net"
+        error "GR_KEEP_CLOCK_TREE: no buffer drives a clock net"
     }
     foreach inst $held_clock_cells {
         $inst setDoNotTouch 1
     }
-    puts "clock tree held: [llength $held_clock_cells] cells"
+    puts "clock tree held: [llength $held_clock_cells] buffers, [dict size $clock_gate_masters] clock gates kept by master"
+}
+
+# Clock gates whose master a repair changed get it back; the route's detailed placement that follows
+# each repair legalizes them (an SLVT clock gate is not as wide as the RVT one).
+proc restore_clock_gates {} {
+    global clock_gate_masters
+    set block [ord::get_db_block]
+    set restored 0
+    set resized {}
+    dict for {name master_name} $clock_gate_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "clock gate $name is gone after repair"
+        }
+        set now [$inst getMaster]
+        if {[$now getName] eq $master_name} continue
+        lappend resized "$name ([$now getName])"
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        incr restored
+    }
+    puts "clock gates given back their master: $restored [lrange $resized 0 9]"
 }
 
 # ELECTRICAL REPAIR
@@ -77,11 +108,17 @@ set_case_analysis 0 $test_pins
 # hours and left -196 ps (top_groute_2).
 set repair_tns [expr {[info exists ::env(GR_REPAIR_TNS)] ? $::env(GR_REPAIR_TNS) : 100}]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
+if {[dict size $clock_gate_masters]} {
+    restore_clock_gates
+}
 
 # HOLD REPAIR
 unset_case_analysis $test_pins
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -setup_margin 0
+if {[dict size $clock_gate_masters]} {
+    restore_clock_gates
+}
 set_flow_dont_use
 global_route -start_incremental
 detailed_placement
@@ -106,6 +143,9 @@ for {set round 1} {$round <= 2} {incr round} {
     report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
     repair_timing -hold -hold_margin 10 -setup_margin 0
+    if {[dict size $clock_gate_masters]} {
+        restore_clock_gates
+    }
     set_flow_dont_use
     global_route -start_incremental
     detailed_placement
