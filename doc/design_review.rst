@@ -335,6 +335,41 @@ through an independent review yet, and each is covered by the run named.
        view limit showed.
      - ``runs/views_fix_1.rst`` (probes, the failing session without the
        switch); ``top_rebuild_3``
+   * - The hold routing round puts each delay cell at its pin, not at the
+       corner of the pin's instance.
+     - In front of a partition's pins, the instance's corner is the
+       partition's south-west corner: two cells landed at the die's west
+       edge, 27 to 32 fF and 761 ps of slew at SS against 23 fF and
+       320 ps (``top_rebuild_2``).
+     - ``top_rebuild_3``
+   * - The top's ECO and hold routing round read hold at all three
+       corners, the round with a 6 ps margin.
+     - ``top_rebuild_2`` signed off with hold -6.7 ps at SS and -4.5 ps
+       at TT on input registers behind port-skew clock delay cells, which
+       the round had read as met before their wires were routed, and
+       -8.4 ps at FF where one cell had been given for -7.6 ps.
+     - ``top_rebuild_3``
+   * - The scan ports keep their port buffers.
+     - Sign-off's port check found ``scan_out[4]`` to ``[7]`` driven
+       straight from the chains' last gates (``top_rebuild_2``); the
+       proof of the scan paths traces through buffers.
+     - ``top_rebuild_3``; ``make scan-data-paths``
+   * - Clock-gate copies are also split while their registers spread over
+       more than 40 um.
+     - Splitting by count alone left copies over 5 or 6 registers across
+       95 to 113 um, and 3 clock pins at 71.5 ps at TT against 60
+       (``top_rebuild_2``).
+     - ``top_rebuild_3`` (2,092 copies against 2,043)
+   * - The top's global-route stage holds the clock tree's buffers
+       (dont-touch) through its repairs and gives clock gates back their
+       masters after each repair.
+     - Its setup repair swapped 35 tree buffers to SLVT, the input
+       budgets' reference clock among them, which moved the top's
+       registers 140 to 190 ps against the partitions and the register
+       files and took setup from about 0 after the tree to -192.6 ps
+       (``top_rebuild_3``, first global route). Holding the gates too
+       stopped the electrical repair (RSZ-3006).
+     - ``top_rebuild_3`` (second global route)
    * - The top's port registers grouped by clock net get a clock delay
        cell when early, and a faster clock driver when late.
      - Port skew 90.2 ps at SS on 37 port registers against 52.1 ps

@@ -43,27 +43,12 @@ Liberty views 67 ps too late at the median on every clock-to-output at
 SS (the SDC's 10 fF output load stayed in them), and without a slew
 limit on their inputs. The views are now written without the load and
 with a 320 ps input limit, and the top is being rebuilt on them
-(`top_rebuild_3`); until its figures replace these, the top's hold on
-partition outputs in the table reads optimistic by about that much, as
-flat timing showed.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS). Top, sign-off at 1.0416 ns: every setup item passes; hold -8.4 ps at FF (9 endpoints), -6.7 ps at SS (4), -4.5 ps at TT (4). Flat across the hierarchy (own check): setup -187.2 ps at SS into a partition input behind a 1,127 ps slew, hold -48.1 ps at SS and -23.7 ps at FF from partition outputs into the merge | `pe_signoff_5`, `pe_signoff_7`, `top_rebuild_2` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps, 0.03% of instances touched (SIGNOFF PASS, 30 checks); top: its A0 ECO, repairing at 1.000 ns, ended at setup -3.0 ps at SS; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_b0_2`, `pe_b0_3`, `top_rebuild_2` |
-| throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` |
-| resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` |
-| SLVT cells | at most 32% per level | partition 18.4%, top 21.3% (final databases) | `make vt-share-final` (`pe_signoff_7`, `top_rebuild_2`) |
-| partition utilization | 46% | 47.5% routed, without fillers | `make check-floorplan-final-parse_engine` on `pe_signoff_5` |
-| outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2`, `make check-floorplan-final-mpp_top` |
-| channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_2` |
-| M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%); no signal or clock wire on a reserved track in the routed top | `make check-floorplan-final-mpp_top` (`top_rebuild_2`) |
-| band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
-| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition, 54,467 at the top (synthesis, standard cells); sign-off's size check counts 49,128 at the top against its 48,000 | `doc/plan.rst`, Sizes; `top_rebuild_2` |
-| SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.62% at sign-off; top 1.67% on VDD and 1.66% on VSS at context register files in the band (open; 3.62% and 3.21% in `top_eco_2`) | `pe_signoff_7`, `top_rebuild_2` |
-| scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,435 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_rebuild_2`) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines and 99.0% of branches; the top's draw 30 of 30 and 18 of 20, the partition's 29 of 30 and 20 of 20 | `doc/verification.rst`, `top_eco_2` |
+(`top_rebuild_3`, `runs/top_rebuild_3.rst`): at this commit it has been
+through the clock tree (setup -10.9 ps, hold -6.6 ps at 1.000 ns, against
+-150.3 and -0.9 ps in `top_rebuild_2`) and GR2_SUMMARY Until its
+sign-off replaces them, the top's figures in this table are
+`top_rebuild_2`'s, whose hold on partition outputs reads optimistic by
+about the views' error, as flat timing showed.
 
 ## Status
 
@@ -193,14 +178,19 @@ Closed:
 
 Open:
 
-- A whole sign-off run of the rebuilt top (`make signoff-mpp_top`, about
-  two hours), with the checks that its parts left out; then the top's B0
-  (`make b0-mpp_top`, written, not run).
+- The top's rebuild on the corrected views (`top_rebuild_3`): its
+  detailed route, ECO, hold routing round, GDS and sign-off are not run
+  yet (`runs/top_rebuild_3.rst` has how far it went and why its first
+  global route was stopped). Then a whole sign-off run of the top
+  (`make signoff-mpp_top`, about two hours), with the checks that the
+  parts of `top_rebuild_2` left out, and the top's B0 (`make
+  b0-mpp_top`, written, not run).
 - Hold at the top: -8.4 ps at FF on 9 endpoints and -6.7 ps at SS on 4
   (`top_rebuild_2`). The worst SS path runs from `pkt_in_tvalid` to a
   register that the routing round's port-skew step delayed with a clock
   delay cell: that step weighs setup and skew, not the hold of the input
-  paths that it lengthens. The round's first detailed route attempt
+  paths that it lengthens. The top's ECO and routing round now read hold
+  at all three corners, the round with a 6 ps margin (not yet run). The round's first detailed route attempt
   stopped with DRT-1231 on a kept net's pin, not explained; the second
   routed clean.
 - Flat timing across the hierarchy (`top_rebuild_2`, own check): setup
@@ -209,18 +199,28 @@ Open:
   partition outputs into the merge. The partition's views set no slew
   limit on its input pins, so the top's repair leaves such wires; and the
   early views by which the ECO and the routing round read hold on
-  partition outputs give a clock-to-output arc about 75 ps longer than
+  partition outputs gave a clock-to-output arc about 75 ps longer than
   the flat path from the partition's clock pin (509.5 against about
-  433 ps for `u_pe2`'s `out_data[41]` at SS), so hold there reads
-  optimistic on the views; the view session's timing of the partition's
-  clock tree is the lead, not yet read. Sign-off reads one Liberty a corner, the
-  late one (`doc/integration.rst`).
+  433 ps for `u_pe2`'s `out_data[41]` at SS), so hold there read
+  optimistic on the views. Cause found (`runs/views_fix_1.rst`): the
+  views' SDC set a 10 fF load on every output, which stayed in the
+  output nets' reduced parasitics and in every delay table; the views
+  are now written without it and with a 320 ps slew limit on each input
+  pin, and the top is being rebuilt on them. Sign-off reads one Liberty
+  a corner, the late one (`doc/integration.rst`).
 - Electrical: 82 pins over the 320 ps slew limit at SS and 3 over the
   capacitance limit; the worst are two hold cells that the routing round
   placed at the die's west edge, far from their loads, and long wires
-  into the partitions' inputs; 4 scan outputs without a port buffer.
+  into the partitions' inputs; 4 scan outputs without a port buffer
+  (`top_rebuild_2`). The flow now places the round's cells at their pins
+  (the corner of a partition pin's instance had put them at the die's
+  edge), the views limit the partitions' input slew, and the scan ports
+  keep their buffers: not yet seen through sign-off.
 - Clocks: clock pin slew 71.5 ps at TT on 3 pins (limit 60) behind one
-  clock-gate copy already at the largest size.
+  clock-gate copy already at the largest size (`top_rebuild_2`); copies
+  are now split while their registers spread over more than 40 um as
+  well as by count (2,080 copies against 2,043), not yet seen through
+  sign-off.
 - `rtl`: 68 registers and 17 register-file inputs compare as different,
   behind 33 bits of the ring's state array that the comparison pairs by
   no name (2,631 with memory inference, `top_eco_2`).
