@@ -96,3 +96,33 @@ legalizing them (an SLVT ``ICGx5`` is not as wide as the RVT one). A probe on ``
 electrical repair through with the buffers held, and gave a gate swapped by hand its master back.
 
 Second global route (from 01:03, 12 threads) on the tree stage's database.
+
+Second global route: tree held
+-------------------------------
+
+From 01:03 to 02:22 on 12 threads::
+
+    clock tree held: 361 buffers, 2080 clock gates kept by master
+    repair_timing -setup at its start:                       -207.4 ps, 656 endpoints
+    at its end:                                              -129.9 ps, 310 endpoints
+    clock gates given back their master:                     0 (after each repair)
+    hold after the route, rounds 1 and 2:                    -14.5 ps (test pins free)
+    global route, 1.000 ns, global-route parasitics:         setup -104.7 ps, hold -14.5 ps
+    overflow 0; design area 90,451 um2, 59%
+                                     (first global route: -192.6 and -1.2 ps; top_rebuild_2: -67.5 and -18.5 ps)
+
+Holding the tree took the stage's end from -192.6 to -104.7 ps, and its repair now gains (-207.4 to
+-129.9) where it lost before. The start of the repair is the same in both: the -207.4 ps at the
+egress queue's output clock gates (``vec_out_ready`` into 55 copies of ``u_out_gate``'s enable) is
+there before any swap, so the tree's SLVT swaps were the repair's answer to it, not its cause. In
+the tree stage's placement estimate that path met (+28.0 ps); the route's wires and the electrical
+repair (1,085 buffers on 662 nets) take it to -207 ps. The span split gave that gate more copies,
+and so its enable net more loads across the queue, than ``top_rebuild_2`` had.
+
+Not yet met: -104.7 ps at 1.000 ns is 63 ps short at the A0 period before the detailed route and
+the ECO, against -67.5 ps in ``top_rebuild_2``, which the ECO took to -3.0 ps. The detailed route
+was not started on it. Next, read before routing: the enable paths of the clock gates behind
+``vec_out_ready`` (whether the span split should leave gates with an input-port enable as they
+were, or the enable should be buffered as a tree), and the partition outputs into the register
+files' read addresses (-127.5 ps in the first route's probe), then the detailed route, ECO, GDS and
+sign-off.

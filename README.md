@@ -45,7 +45,11 @@ limit on their inputs. The views are now written without the load and
 with a 320 ps input limit, and the top is being rebuilt on them
 (`top_rebuild_3`, `runs/top_rebuild_3.rst`): at this commit it has been
 through the clock tree (setup -10.9 ps, hold -6.6 ps at 1.000 ns, against
--150.3 and -0.9 ps in `top_rebuild_2`) and GR2_SUMMARY Until its
+-150.3 and -0.9 ps in `top_rebuild_2`) and the global route (no overflow;
+setup -104.7 ps, hold -14.5 ps at 1.000 ns, against -67.5 and -18.5 ps),
+after the route's repair was stopped from speeding up the clock tree;
+its detailed route was not started, since the clock gates behind
+`vec_out_ready` are still 100 to 200 ps short there. Until its
 sign-off replaces them, the top's figures in this table are
 `top_rebuild_2`'s, whose hold on partition outputs reads optimistic by
 about the views' error, as flat timing showed.
