@@ -117,22 +117,29 @@ module ctx_ring #(
   end
 
   // CONTEXT STATES
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 128; index++) begin
+  // One register a context, each in a block of its own, so that its bits keep one name from the RTL
+  // to the netlist: as one two-dimensional array, synthesis named bit 2 of 33 contexts by a flat
+  // index (state[362] for state[120][2]), which the sign-off's RTL comparison could not pair.
+  for (genvar index = 0; index < 128; index++) begin : g_context
+    context_state_t value;
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        state[index] <= IDLE;
+        value <= IDLE;
       end else if (freed && freed_index == 7'(index)) begin
-        state[index] <= IDLE;
+        value <= IDLE;
       end else if (accept_valid && accept_index == 7'(index)) begin
-        state[index] <= context_state_t'(accept_waiting ? WAITING : DONE);
+        value <= context_state_t'(accept_waiting ? WAITING : DONE);
       end else if (writeback_load && writeback_load_index == 7'(index)) begin
-        state[index] <= DONE;
+        value <= DONE;
       end else if (marked_resume && marked_index == 7'(index)) begin
-        state[index] <= RESUMING;
+        value <= RESUMING;
       end else if (marked_fail && marked_index == 7'(index)) begin
-        state[index] <= FAILED;
+        value <= FAILED;
       end
     end
+
+    assign state[index] = value;
   end
 
   // TAG CHECK

@@ -69,10 +69,6 @@ module ctx_store #(
   logic [575:0]        source_context [SOURCES-1];   // saves only
   logic [SOURCES-1:0]  high_hit;
   logic [SOURCES-1:0]  low_hit;
-  logic [SOURCES-1:0]  high_select;
-  logic [SOURCES-1:0]  low_select;
-  logic [63:0]         high_forward;
-  logic [511:0]        low_forward;
   logic [575:0]        writeback_copy;
   logic                writeback_clk;
   logic [575:0]        macro_context;
@@ -207,16 +203,6 @@ module ctx_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      high_select <= '0;
-      low_select  <= '0;
-    end else begin
-      high_select <= high_hit;
-      low_select  <= low_hit;
-    end
-  end
-
   clock_gate u_writeback_gate (
     .clk       (clk),
     .enable    (writeback_valid),
@@ -228,18 +214,33 @@ module ctx_store #(
     writeback_copy <= writeback_context;
   end
 
-  always_comb begin
-    high_forward = '0;
-    low_forward  = '0;
-    for (int source = 0; source < SOURCES - 1; source++) begin
-      high_forward |= high_select[source] ? source_context[source][575:512] : 64'd0;
-      low_forward  |= low_select[source] ? source_context[source][511:0] : 512'd0;
-    end
-    high_forward |= high_select[SOURCES-1] ? writeback_copy[575:512] : 64'd0;
-    low_forward  |= low_select[SOURCES-1] ? writeback_copy[511:0] : 512'd0;
-  end
+  // Each 64-bit word has its own copy of the select registers, which load the hits of its half (words
+  // 0 to 7 the low read, word 8 the high read). With one copy over the 512 low bits, each select drove
+  // its word multiplexers through four levels of repeaters: 167 ps to the register's output and 560 ps
+  // to the last multiplexer in top_rebuild_3, on the path into the output register. The copies are kept
+  // (keep), since synthesis merges registers of equal inputs.
+  for (genvar word = 0; word < 9; word++) begin : g_forward
+    logic [SOURCES-1:0] select;
+    logic [63:0]        forward;
 
-  assign read_context = {high_select != '0 ? high_forward : macro_context[575:512],
-                         low_select != '0 ? low_forward : macro_context[511:0]};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select <= '0;
+      end else begin
+        select <= word == 8 ? high_hit : low_hit;
+      end
+    end
+
+    always_comb begin
+      forward = '0;
+      for (int source = 0; source < SOURCES - 1; source++) begin
+        forward |= select[source] ? source_context[source][64*word +: 64] : 64'd0;
+      end
+      forward |= select[SOURCES-1] ? writeback_copy[64*word +: 64] : 64'd0;
+    end
+
+    assign read_context[64*word +: 64] = select != '0 ? forward : macro_context[64*word +: 64];
+  end
 
 endmodule
