@@ -75,6 +75,7 @@ build/%/pdn.odb: build/%/floorplan.odb $(call stamp,flow/scripts/pdn.tcl) $(call
 	$(call openroad_stage,$*,pdn,$(FLOW_ENV))
 
 build/mpp_top/pdn.odb: $(call stamp,flow/mpp_top/blockages.tcl)
+build/mpp_top/gplace.odb build/mpp_top/gplace_ci.odb: $(call stamp,flow/mpp_top/port_registers.tcl)
 
 # PLACEMENT
 build/%/gplace.odb: build/%/pdn.odb $(call stamp,flow/scripts/global_place.tcl) $(call stamp,flow/scripts/scan_stitch.tcl)

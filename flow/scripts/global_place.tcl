@@ -15,6 +15,12 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 global_connect
 
+# A level's own placements, held through the timing-driven pass (port_registers.tcl defines
+# release_port_registers). Ahead of the scan chains and the pins, which follow the cells' places.
+if {[file exists flow/$level/port_registers.tcl]} {
+    source flow/$level/port_registers.tcl
+}
+
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
 
@@ -26,9 +32,15 @@ source flow/$level/pins.tcl
 if {[info exists ::env(GPLACE_CI)]} {
     global_placement -routability_driven -density $density
     global_connect
+    if {[info procs release_port_registers] ne ""} {
+        release_port_registers
+    }
     write_db $out/gplace_ci.odb
 } else {
     global_placement -timing_driven -routability_driven -density $density
     global_connect
+    if {[info procs release_port_registers] ne ""} {
+        release_port_registers
+    }
     write_db $out/gplace.odb
 }
