@@ -377,3 +377,26 @@ through an independent review yet, and each is covered by the run named.
        their own.
      - Decision trial on ``top_rebuild_1``'s ECO database (15 groups
        brought within 48 ps); ``top_rebuild_2``
+   * - The registers that drive ``vec_out`` are placed as a bank of two
+       columns at the core's east edge, in bit order, and held through
+       the timing-driven placement.
+     - Each word of the output register sat under its register file, up
+       to 290 um from its port: clock-to-output -72.4 ps and the enables
+       of the clock gates behind ``vec_out_ready`` -51.2 ps at
+       ``top_rebuild_3``'s global route, read with placement parasitics
+       and the built tree.
+     - ``top_rebuild_4`` (after the tree: ports +211.2 ps, enables
+       +0.7 ps)
+   * - The context store's forwarding selects are kept once for each
+       64-bit word.
+     - Each select bit drove its word multiplexers over all 512 bits
+       through four levels of repeaters: 167 ps to the register's output
+       and 560 ps to the last multiplexer, -2.1 ps into the output
+       register (``top_rebuild_3``).
+     - ``top_rebuild_4``; bench, coverage and mutants
+   * - The ring's context states are one register block a context.
+     - As one two-dimensional array, synthesis named bit 2 of 33 contexts
+       by a flat index, which the sign-off's RTL comparison could not
+       pair (68 registers compared as different, ``top_rebuild_2``).
+     - ``top_rebuild_4`` (no flat ``u_ring/state`` name in the netlist);
+       sign-off ``rtl``

@@ -194,6 +194,23 @@ gaps of 6.004 um, or 2 um of rows between the 2 um halos. Those short rows keep 
 end, which serves as their tap. ``place_macro`` moves each macro onto the M4 tracks that its pins
 use, so the row stands at 255.456 um. It is 123.27 um long.
 
+Output register bank
+~~~~~~~~~~~~~~~~~~~~
+
+The 553 registers that drive ``vec_out`` (data, container valids, status and ``vec_out_valid``)
+stand in two columns along the core's east edge, one register a row and column, in the order of
+their bits from south to north, 50 sites (2.7 um) apart so that each register's inverter, port
+buffer and input multiplexer fit beside it. ``flow/mpp_top/port_registers.tcl`` places them after
+the first global placement, centred on the egress queue's cells as that placement left them, and
+holds them through the timing-driven placement; the pins, placed again after them, face their
+registers. They are let go before the placed database is written, so repair may size them and
+legalization move them.
+
+Left to the placer, each 64-bit word of the output register sat under the register file that holds
+that word, 60 to 290 um west of its ports, and the clock-to-output paths and the enables of the
+register's clock gates, which come from ``vec_out_ready``, were the top's worst paths at global route
+(``runs/top_rebuild_4.rst``).
+
 Partitions
 ~~~~~~~~~~
 

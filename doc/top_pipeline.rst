@@ -275,6 +275,11 @@ address being written. A save entry keeps its contents through that cycle
 even when it is written, but the write-back register may load the next
 merge, so a write-back that is hit is copied at the read.
 
+The register that notes which write holds the context is kept once for each
+of the nine 64-bit words, so that each copy drives only its own word's
+multiplexers: as one register over all 576 bits, each select bit drove its
+multiplexers through four levels of repeaters (``runs/top_rebuild_4.rst``).
+
 A context has at most one queued write. A save can still be queued when its
 own merge happens, if write-backs held the write port for that long. The
 write-back then cancels the save, which leaves its buffer without a write,

@@ -164,6 +164,12 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
+# WORST PATHS
+# The route's figure follows where the router takes the long nets, which another route of the same
+# placement changes (top_rebuild_4), so the paths it was read on are kept in the log.
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
 if {[llength $held_clock_cells]} {
     foreach inst $held_clock_cells {
         $inst setDoNotTouch 0

@@ -42,17 +42,24 @@ After these figures, `runs/views_fix_1.rst` found the partition's
 Liberty views 67 ps too late at the median on every clock-to-output at
 SS (the SDC's 10 fF output load stayed in them), and without a slew
 limit on their inputs. The views are now written without the load and
-with a 320 ps input limit, and the top is being rebuilt on them
-(`top_rebuild_3`, `runs/top_rebuild_3.rst`): at this commit it has been
-through the clock tree (setup -10.9 ps, hold -6.6 ps at 1.000 ns, against
--150.3 and -0.9 ps in `top_rebuild_2`) and the global route (no overflow;
-setup -104.7 ps, hold -14.5 ps at 1.000 ns, against -67.5 and -18.5 ps),
-after the route's repair was stopped from speeding up the clock tree;
-its detailed route was not started, since the clock gates behind
-`vec_out_ready` are still 100 to 200 ps short there. Until its
-sign-off replaces them, the top's figures in this table are
-`top_rebuild_2`'s, whose hold on partition outputs reads optimistic by
-about the views' error, as flat timing showed.
+with a 320 ps input limit. The top's rebuild on them (`top_rebuild_3`,
+`runs/top_rebuild_3.rst`) reached the global route at -104.7 ps (1.000
+ns), short at the output register of `vec_out`: each of its words sat
+under the register file that holds it, up to 290 um from its port, so
+both its clock-to-output paths and the enables of its clock gates behind
+`vec_out_ready` failed. The next rebuild (`top_rebuild_4`,
+`runs/top_rebuild_4.rst`) places the 553 registers behind `vec_out` as a
+bank at the east edge, keeps the context store's forwarding selects once
+for each 64-bit word, and gives the ring's states one register block a
+context (RTL at commit `765bd42`, bench, coverage, mutants and latency
+passing). After the tree those paths met (ports +211 ps), but the
+global route read -178.1 ps and the routed top -198.8 ps at SS before
+its ECO, on long wires across the band and to the partitions' pins that
+the placement estimate reads some 140 ps faster; its detailed route left
+18 shorts at the column channel's edges. Until a sign-off replaces them,
+the top's figures in this table are `top_rebuild_2`'s, whose hold on
+partition outputs reads optimistic by about the views' error, as flat
+timing showed.
 
 ## Status
 
@@ -182,13 +189,22 @@ Closed:
 
 Open:
 
-- The top's rebuild on the corrected views (`top_rebuild_3`): its
-  detailed route, ECO, hold routing round, GDS and sign-off are not run
-  yet (`runs/top_rebuild_3.rst` has how far it went and why its first
-  global route was stopped). Then a whole sign-off run of the top
-  (`make signoff-mpp_top`, about two hours), with the checks that the
-  parts of `top_rebuild_2` left out, and the top's B0 (`make
-  b0-mpp_top`, written, not run).
+- The top's timing after the route: `top_rebuild_4` (the `vec_out`
+  register bank, per-word forwarding selects) routed at -198.8 ps at SS
+  and 1.000 ns before its ECO (`runs/top_rebuild_4.rst`), against
+  -72.6 ps in `top_rebuild_2`. The paths that lead after the route are
+  long wires across the band and to and from the partitions' pins, which
+  the placement estimate (the kit's one wire RC) reads about 140 ps
+  faster than the global route; a second global route of the same
+  placement read -359.4 ps with other paths leading, so the stage now
+  lists the paths that it is read on. Next: long nets' layers and
+  repeaters before the route, judged on the global route's paths.
+- The detailed route of `top_rebuild_4` left 18 shorts on M6 where five
+  long-wire buffers in the column channel (2 um from a partition's edge)
+  meet the partitions' obstructions and supply straps.
+- A whole sign-off run of the top (`make signoff-mpp_top`, about two
+  hours), with the checks that the parts of `top_rebuild_2` left out,
+  and the top's B0 (`make b0-mpp_top`, written, not run).
 - Hold at the top: -8.4 ps at FF on 9 endpoints and -6.7 ps at SS on 4
   (`top_rebuild_2`). The worst SS path runs from `pkt_in_tvalid` to a
   register that the routing round's port-skew step delayed with a clock
@@ -227,7 +243,10 @@ Open:
   sign-off.
 - `rtl`: 68 registers and 17 register-file inputs compare as different,
   behind 33 bits of the ring's state array that the comparison pairs by
-  no name (2,631 with memory inference, `top_eco_2`).
+  no name (2,631 with memory inference, `top_eco_2`). The ring's states
+  are now one register block a context and the netlist has no flat
+  `u_ring/state` name left (`top_rebuild_4`); not yet seen through
+  sign-off.
 - IR drop at the top: 3.62% on VDD and 3.21% on VSS at a context register
   file in `top_eco_2` (limit 1.5%); the rebuild's grid (register files'
   M5 straps, denser M8 feeds, the partition's supply pins in pieces,
