@@ -431,3 +431,21 @@ through an independent review yet, and each is covered by the run named.
      - Decision trial on ``top_rebuild_5``'s ECO database (71 resizes,
        110 split buffers); ``top_rebuild_6`` (21 pins over the limit at
        SS, against 185)
+   * - An M6 obstruction over each partition's whole outline at the
+       top, from its global route on.
+     - Top M6 wires in a partition's 1.08 um die margin, which its
+       abstract leaves open, shorted against its obstruction at the
+       column channel's edges: one M6 short in ``top_rebuild_5`` and
+       ``top_rebuild_6``, 28 M6 and 8 V6 shorts in ``top_rebuild_4``.
+     - ``top_rebuild_7`` (routing markers)
+   * - The routing round's full reroute (third attempt) keeps the clock
+       nets' wires; a fourth attempt reroutes them too.
+     - ``top_rebuild_6``'s third attempt rerouted the clock nets, and
+       sign-off read hold at -10.4 ps at FF on 57 scan endpoints of one
+       save buffer that the decision had read at -1.8 ps or better.
+     - ``top_rebuild_7`` (sign-off hold)
+   * - Long split paths get a chain of buffers, one for each 150 um of
+       the path round the partitions.
+     - The worst slew pin left in ``top_rebuild_6`` was a split buffer's
+       own input (569 ps at SS), behind the first half of its path.
+     - ``top_rebuild_7`` (sign-off slew)

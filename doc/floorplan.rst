@@ -326,6 +326,13 @@ set its capacity there:
   under a blockage over the whole die, which exists only in the routing session.
 * Over a macro that obstructs M6, the router halves M7 to leave room for the wide V6 via, which
   leaves 3 tracks in each 0.57 um gcell. M7 is therefore not derated any further.
+* A partition's abstract obstructs M1 to M6 over its core but not over its 1.08 um die margin, and
+  each detailed route of the top left M6 wires of the top there, shorted against the obstruction at
+  the column channel's edges (28 M6 and 8 V6 shorts in ``top_rebuild_4``, one M6 short in
+  ``top_rebuild_5`` and ``top_rebuild_6``). The global-route stage therefore puts an M6 obstruction
+  over each partition's whole outline (``flow/mpp_top/route_layers.tcl``), which stays in the
+  database for every later route. The partitions' pins are on M4 and M5, and their supply pins, the
+  M6 straps, are joined from M7 by the grid before it; the top loses only the margins' M6 tracks.
 
 Power grid
 ----------
@@ -474,7 +481,12 @@ named in those lines lose the wires of all their cell's nets, clock included, an
 within 2 um; the third attempt (``ECO_ROUTE_ALL=1``) reroutes every signal net and keeps the
 guides. Until flow ``9730faa`` the destroy loop ran before those names were read, so the retries
 repeated the first
-attempt (``top_rebuild_1``).
+attempt (``top_rebuild_1``). The third attempt keeps the clock nets' wires, but for those that a
+change touched, so that no register's clock arrival moves after the decision read hold on them:
+in ``top_rebuild_6`` it rerouted the clock nets too, and sign-off then read hold at -10.4 ps at FF
+on 57 scan endpoints of one save buffer, which the decision had read at FF at -1.8 ps or better. A
+fourth attempt (``ECO_ROUTE_ALL=2``), for a third that stops with DRT-1231, reroutes the clock
+nets as well.
 
 At the top (``ECO_PORT_SKEW=1``) the round's decision also treats port skew: the registers behind
 each input and ahead of each output, grouped by their clock net, are compared with the mean clock
@@ -495,7 +507,11 @@ its buffer or inverter driver up to two sizes larger (LVT for RVT), where that b
 net under the target on the same wires, tried in the session; otherwise the net is split
 (``eco_split``): its loads in groups of at most eight, nearest together, each group behind a new
 ``BUFx12f`` (one group) or ``BUFx6f`` (several, each at its group's middle), the single buffer at
-half the length of the shortest path round the partitions through the column or row channel. The
+half the length of the shortest path round the partitions through the column or row channel. A
+path longer than two segments of ``ECO_ROUTE_SPLIT_SEGMENT_UM`` (150 um) is cut into as many equal
+parts as that needs, with a ``BUFx12f`` at each cut, so that no driver sees more than one part;
+with several groups the cuts come ahead of each group's buffer. In ``top_rebuild_6``, with one
+buffer a path, the worst pin left was a split buffer's own input (569 ps at SS). The
 split is made in the apply session ahead of the delay cells, and the decision's hold figures read
 the nets as routed. A decision on ``top_rebuild_5``'s ECO database found 389 pins on 134 nets over
 the target, resized 71 drivers and split 63 nets with 110 buffers, most of them in the column

@@ -207,8 +207,8 @@ $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stam
 $(TOP)/eco_route.odb: $(TOP)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
 	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)")
 	rm -f $(TOP)/eco_route_access.txt
-	for attempt in 1 2 3; do \
-		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ALL=$$([ $$attempt = 3 ] && echo 1 || echo 0) \
+	for attempt in 1 2 3 4; do \
+		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ALL=$$([ $$attempt -ge 3 ] && echo $$((attempt - 2)) || echo 0) \
 			openroad -exit -no_init -threads $(FLOW_THREADS) \
 			flow/scripts/eco_route_apply.tcl > $(TOP)/logs/eco_route_apply_$$attempt.log 2>&1 && exit 0; \
 		grep -o 'Pin .* does not have access point' $(TOP)/logs/eco_route_apply_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP)/eco_route_access.txt || true; \

@@ -25,3 +25,31 @@ set congestion_iterations 15
 # (tns -1.7 ns), with no overflow and 2.6% less wire (top_rebuild_5's probe). Each incremental route
 # of the stage takes the same options.
 set route_options {-allow_congestion -resistance_aware -critical_nets_percentage 10}
+
+# M6 OFF THE PARTITIONS
+# A partition's abstract blocks M1 to M6 over its core (write_abstract_lef -bloat_occupied_layers), not
+# over its 1.08 um die margin, so the top's M6 could run in that margin beside the obstruction. Each
+# detailed route of the top ended with such wires at the column channel's edges: 28 M6 and 8 V6 shorts
+# there in top_rebuild_4, and one M6 short in top_rebuild_5 and top_rebuild_6 (u_crypto's net29523
+# against u_pe2 at x = 231.8 um, where the margin ends and the obstruction begins), which the routing
+# round's reroute left as it was. The partitions' pins are on M4 and M5 and their supply pins are
+# their M6 straps, which the grid has already joined from M7, so an M6 obstruction over each
+# partition's whole outline takes from the top only the margins' M6 tracks; it stays in the database,
+# so that every later route of the top sees it.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "parse_engine"} continue
+    set box [$inst getBBox]
+    set present 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set shape [$obstruction getBBox]
+        if {[$shape getTechLayer] eq $m6 && [$shape xMin] == [$box xMin] && [$shape yMin] == [$box yMin] &&
+            [$shape xMax] == [$box xMax] && [$shape yMax] == [$box yMax]} {
+            set present 1
+        }
+    }
+    if {!$present} {
+        odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        puts "M6 obstruction over [$inst getName]"
+    }
+}

@@ -258,11 +258,16 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
 #   can take to the group (round a partition through the column or the row channel where a straight
 #   path crosses one). The split is written for eco_route_apply.tcl and made there, ahead of the delay
 #   cells; it is not made in this session, whose hold figures below read the net as routed.
+# - a path longer than two segments of ECO_ROUTE_SPLIT_SEGMENT_UM (150 unless set) gets a chain of
+#   buffers (BUFx12f, LVT) in place of the one at its middle: one at every n-th part of its length,
+#   so that no driver sees more than one part. In top_rebuild_6, with one buffer a path, the worst
+#   pin left was a split buffer's own input (569 ps at SS), behind the first half of its path.
 # On at the top, off in the partition, unless ECO_ROUTE_SLEW is set.
 set route_slew [expr {[info exists ::env(ECO_ROUTE_SLEW)] ? $::env(ECO_ROUTE_SLEW) : ($level eq "mpp_top")}]
 if {$route_slew} {
     set slew_target_ps [expr {[info exists ::env(ECO_ROUTE_SLEW_PS)] ? $::env(ECO_ROUTE_SLEW_PS) : 288.0}]
     set split_group [expr {[info exists ::env(ECO_ROUTE_SPLIT_GROUP)] ? $::env(ECO_ROUTE_SPLIT_GROUP) : 8}]
+    set split_segment [expr {[info exists ::env(ECO_ROUTE_SPLIT_SEGMENT_UM)] ? $::env(ECO_ROUTE_SPLIT_SEGMENT_UM) : 150.0}]
     set dbu [$block getDbUnitsPerMicron]
     # The worst slew at a pin over the loaded corners, in ps
     set slew_scenes {}
@@ -369,9 +374,9 @@ if {$route_slew} {
         }
         return 1
     }
-    # The point at half the length of the shortest clear path from the driver to the group: straight
-    # (either corner), or round through the column channel, the row channel or both.
-    proc split_point {xd yd xg yg} {
+    # The shortest clear path from the driver to the group, as corner points: straight (either corner),
+    # or round through the column channel, the row channel or both.
+    proc clear_path {xd yd xg yg} {
         global channel_x channel_y
         set candidates [list [list $xd $yd $xg $yd $xg $yg] [list $xd $yd $xd $yg $xg $yg]]
         if {$channel_x ne ""} {
@@ -392,19 +397,42 @@ if {$route_slew} {
         }
         if {$best eq ""} {
             set best [lindex $candidates [expr {$channel_x ne "" ? 2 : 0}]]
-            set best_length [path_length $best]
         }
-        set half [expr {$best_length / 2.0}]
-        for {set i 0} {$i + 3 < [llength $best]} {incr i 2} {
-            lassign [lrange $best $i [expr {$i + 3}]] x1 y1 x2 y2
+        return $best
+    }
+    # The point at a given length along a path
+    proc point_at {points along} {
+        for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+            lassign [lrange $points $i [expr {$i + 3}]] x1 y1 x2 y2
             set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-            if {$step >= $half} {
-                set f [expr {$step > 0 ? $half / $step : 0.0}]
-                return [list [expr {$x1 + ($x2 - $x1) * $f}] [expr {$y1 + ($y2 - $y1) * $f}] $best_length]
+            if {$step >= $along} {
+                set f [expr {$step > 0 ? $along / $step : 0.0}]
+                return [list [expr {$x1 + ($x2 - $x1) * $f}] [expr {$y1 + ($y2 - $y1) * $f}]]
             }
-            set half [expr {$half - $step}]
+            set along [expr {$along - $step}]
         }
-        return [list $xg $yg $best_length]
+        return [lrange $points end-1 end]
+    }
+    # The buffers of one group's split, from the loads back towards the driver, as x y pairs: the path
+    # cut into n equal parts (n = 2, or more where a part would be longer than split_segment), with a
+    # buffer at each cut; with several groups (at_group), the first stands at the group's middle and
+    # the path's cuts come ahead of it.
+    proc split_points {xd yd xg yg at_group} {
+        global split_segment
+        set path [clear_path $xd $yd $xg $yg]
+        set length [path_length $path]
+        set parts [expr {max(2, int(ceil($length / $split_segment)))}]
+        if {$at_group && $length <= $split_segment} {
+            set parts 1
+        }
+        set points {}
+        if {$at_group} {
+            lappend points $xg $yg
+        }
+        for {set k [expr {$parts - 1}]} {$k >= 1} {incr k -1} {
+            lappend points {*}[point_at $path [expr {$length * $k / $parts}]]
+        }
+        return [list $points $length]
     }
     # Loads in groups of at most split_group, by halving the longer side of their box
     proc group_loads {loads} {
@@ -508,16 +536,16 @@ if {$route_slew} {
             }
             set xg [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set yg [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            lassign [split_point $xd $yd $xg $yg] x y length
-            # With several groups, each buffer stands at its group's middle, and the driver's net runs
-            # to the buffers.
-            if {[llength $groups] > 1} {
-                set x $xg
-                set y $yg
+            # With several groups, each group's buffer stands at its middle, and the driver's net runs
+            # to the buffers, through a chain where the path is long.
+            lassign [split_points $xd $yd $xg $yg [expr {[llength $groups] > 1}]] points length
+            set rounded {}
+            foreach value $points {
+                lappend rounded [format %.3f $value]
             }
             incr split_index
-            lappend changes [list eco_split $pins $cell eco_slew_$split_index [format %.3f $x] [format %.3f $y]]
-            puts [format "  slew net %s: %.1f ps from %s, %s for %d loads at %.1f %.1f (path %.1f um)" $net_name $before $driver_name $cell [llength $pins] $x $y $length]
+            lappend changes [list eco_split $pins $cell eco_slew_$split_index {*}$rounded]
+            puts [format "  slew net %s: %.1f ps from %s, %s for %d loads, %d buffers at %s (path %.1f um)" $net_name $before $driver_name $cell [llength $pins] [expr {[llength $rounded] / 2}] $rounded $length]
         }
         incr splits
     }

@@ -99,20 +99,36 @@ proc eco_clock_delay {pin_names cell name x y} {
     puts "[$inst getName] ($cell) in front of [llength $pin_names] clock pins"
 }
 # A buffer in front of a group of a net's loads, where the routed net is over the slew target
-# (eco_route.tcl, SLEW ON THE ROUTED EXTRACTION), at the point that the decision gives
-proc eco_split {pin_names cell name x y} {
+# (eco_route.tcl, SLEW ON THE ROUTED EXTRACTION), at the first point that the decision gives; each
+# further point (a long path's chain, from the loads back towards the driver) gets a BUFx12f in front
+# of the buffer made before it.
+proc eco_split {pin_names cell name args} {
     global new_cells
+    if {[llength $args] < 2 || [llength $args] % 2} {
+        error "ECO split $name with points $args, not x y pairs"
+    }
     set pins [get_pins $pin_names]
     if {[llength $pins] != [llength $pin_names]} {
         error "ECO split for $pin_names, of which the database holds [llength $pins]"
     }
-    set created [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net -location [list $x $y]]
-    set inst [sta::sta_to_db_inst $created]
-    if {$inst eq "NULL" || $inst eq ""} {
-        error "insert_buffer made no cell for $name"
+    set index 0
+    foreach {x y} $args {
+        set part [expr {$index == 0 ? $name : "${name}_chain$index"}]
+        set created [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $part -net_name ${part}_net -location [list $x $y]]
+        set inst [sta::sta_to_db_inst $created]
+        if {$inst eq "NULL" || $inst eq ""} {
+            error "insert_buffer made no cell for $part"
+        }
+        lappend new_cells $inst
+        puts "[$inst getName] ($cell) at $x $y in front of [llength $pins] loads"
+        # The next buffer goes in front of this one's input.
+        set pins [get_pins -of_objects $created -filter "direction == input"]
+        if {[llength $pins] != 1} {
+            error "split buffer [$inst getName] has [llength $pins] inputs"
+        }
+        set cell BUFx12f_ASAP7_75t_L
+        incr index
     }
-    lappend new_cells $inst
-    puts "[$inst getName] ($cell) in front of [llength $pin_names] loads"
 }
 # A clock driver one size up (eco_route.tcl, CLOCK SLEW): its footprint changes, so it is legalized
 # and routed again like a new cell.
@@ -254,14 +270,24 @@ if {[file exists $out/eco_route_access.txt]} {
     }
     close $access
 }
-# The last resort (ECO_ROUTE_ALL=1, the make rule's third attempt): every net but the supplies loses its
-# wires and is routed again along its guides, as in the first detailed route.
+# The last resort (ECO_ROUTE_ALL=1, the make rule's third attempt): every signal net loses its wires and
+# is routed again along its guides, as in the first detailed route. The clock nets keep theirs, but for
+# those that a change touched, so that no register's clock arrival moves after the decision read hold:
+# top_rebuild_6's third attempt rerouted the clock nets too, and sign-off then read hold at -10.4 ps at
+# FF on 57 scan endpoints of one save buffer, where the decision had read every endpoint at FF at -1.8
+# ps or better and given a delay cell to each under its 6 ps margin. ECO_ROUTE_ALL=2 (the rule's fourth
+# attempt, should the third stop with DRT-1231 on a pin beside a kept clock wire) reroutes those too.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set kept_clocks 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {$::env(ECO_ROUTE_ALL) != 2 && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+            incr kept_clocks
+            continue
+        }
         dict set touched [$net getName] $net
     }
-    puts "every net routed again (ECO_ROUTE_ALL)"
+    puts "every signal net routed again (ECO_ROUTE_ALL); $kept_clocks clock nets keep their wires"
 }
 # The wires of every net gathered above go, those of the pins without an access point too (before
 # 2026-12-22 this came ahead of that list, so that its nets kept their wires in every later attempt).
