@@ -45,10 +45,13 @@ VT_STAGE ?= placed
 vt-share-parse_engine vt-share-mpp_top: vt-share-%:
 	DB=build/$*/$(VT_STAGE).odb LEVEL=$* openroad -exit -no_init scripts/vt_share.tcl
 
-# Every cell swapped to SLVT must fail the check.
+# Every cell swapped to SLVT must fail the check; the target inverts it, so that it succeeds only then
+# (make signoff counted the check's own failure on the bad input as a failed step before).
 vt-share-bad:
-	DB=build/parse_engine/$(VT_STAGE).odb LEVEL=parse_engine CASE=tests/cases/vt_all_slvt.tcl \
-		openroad -exit -no_init scripts/vt_share.tcl
+	mkdir -p build/vt_share
+	! DB=build/parse_engine/$(VT_STAGE).odb LEVEL=parse_engine CASE=tests/cases/vt_all_slvt.tcl \
+		openroad -exit -no_init scripts/vt_share.tcl > build/vt_share/bad.log 2>&1
+	grep -q '^VT SHARE FAIL: parse_engine: SLVT 100.0% of cells' build/vt_share/bad.log
 
 # Flat timing of both levels' final netlists and SPEFs, one OpenSTA session for each corner and mode.
 FLAT_PERIOD_PS ?= 1041.6

@@ -61,7 +61,8 @@ rm -f build/ci/partition.result
     # The target itself inverts the check, so it succeeds only when the bad floorplan fails.
     step floorplan_bad_input make check-floorplan-bad
     step vt_share_parse_engine make vt-share-parse_engine VT_STAGE=gplace_ci
-    step_fails vt_share_bad_input "VT SHARE FAIL" make vt-share-bad VT_STAGE=gplace_ci
+    # The target inverts the check too.
+    step vt_share_bad_input make vt-share-bad VT_STAGE=gplace_ci
     echo "$passed $failed$failures" > build/ci/partition.result
 ) > build/ci/partition.out 2>&1 &
 partition_job=$!
