@@ -42,3 +42,4 @@ top_rebuild_3,mpp_top,global route,-0.1047,,-0.0145,0,not routed,,flow e75d622+8
 top_rebuild_4,mpp_top,signed off in parts,-0.1794,-0.9406,-0.0056,0,37 (sign-off routing),,RTL 765bd42 + flow ab1a680 on 12 threads: vec_out bank; global route -178.1 ps; routed -198.8 ps and ECO -189.3 ps at SS (1.000 ns); sign-off at 1.0416 ns setup -179.4 ps (28 endpoints) hold -5.6 ps; 250 slew pins; drc pass; lvs not run (killed for memory); IR 1.67%
 top_rebuild_5,mpp_top,signed off in parts,-0.0800,-1.317,-0.0093,0,1 (sign-off routing),,top_rebuild_4 tree database + flow ad7accf (resistance-aware global route) on 12 threads: global route -48.4 ps; routed -121.2 ps and ECO -96.8 ps at SS (1.000 ns); sign-off at 1.0416 ns setup -80.0 ps (72 endpoints) hold -9.3 ps FF; 185 slew pins; drc and lvs pass; 1 M6 short; IR 1.66%
 top_rebuild_6,mpp_top,signed off in parts,0.0034,0.0,-0.0104,0,1 (sign-off routing),10552,RTL 79da68a + flow 2d3eb0a + 462eb12 from synthesis on 12 then 14 threads: global route -8.2 ps; routed -39.1 ps and ECO -9.9 ps at SS (1.000 ns); routing round 280 changes (73 slew resizes and 24 slew splits) on its third apply attempt; sign-off at 1.0416 ns setup +3.4 ps hold -10.4 ps FF (57 endpoints); 21 slew pins; IR 1.14%; rtl lvs levels pass; 1 M6 short
+pe_signoff_8,parse_engine,rebuilt from synthesis and signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,flow e9148d7 on 14 threads on a new machine; the figures of pe_signoff_7; SIGNOFF PASS parse_engine: 28 passed (record compared); B0 again: the same 10 swaps, SIGNOFF PASS parse_engine_b0: 30 passed (setup +0.7 ps at 1.000 ns)
