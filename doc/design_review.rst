@@ -437,15 +437,19 @@ through an independent review yet, and each is covered by the run named.
        abstract leaves open, shorted against its obstruction at the
        column channel's edges: one M6 short in ``top_rebuild_5`` and
        ``top_rebuild_6``, 28 M6 and 8 V6 shorts in ``top_rebuild_4``.
-     - ``top_rebuild_7`` (routing markers)
+     - ``top_rebuild_7``: the detailed route and the routing round's
+       reroute ended with no marker; sign-off ``routing`` found none
    * - The routing round's full reroute (third attempt) keeps the clock
        nets' wires; a fourth attempt reroutes them too.
      - ``top_rebuild_6``'s third attempt rerouted the clock nets, and
        sign-off read hold at -10.4 ps at FF on 57 scan endpoints of one
        save buffer that the decision had read at -1.8 ps or better.
-     - ``top_rebuild_7`` (sign-off hold)
+     - Not exercised yet: ``top_rebuild_7``'s first apply attempt routed
+       clean, so no full reroute ran (sign-off hold -4.4 ps at FF on 9
+       endpoints, with no clock wire moved)
    * - Long split paths get a chain of buffers, one for each 150 um of
        the path round the partitions.
      - The worst slew pin left in ``top_rebuild_6`` was a split buffer's
        own input (569 ps at SS), behind the first half of its path.
-     - ``top_rebuild_7`` (sign-off slew)
+     - Not exercised yet: no split path in ``top_rebuild_7``'s round was
+       longer than 300 um (the longest 202.7 um)
