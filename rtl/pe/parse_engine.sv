@@ -193,10 +193,13 @@ module parse_engine #(
 
   // LOOP
   logic       table_access;
+  logic       start_hold;
   logic [7:0] loop_address;
   logic       loop_read;
+  logic       loop_idle;
   logic       phase;
   logic       extract_enable;
+  logic       extract_keep;
   logic       extract_first;
 
   pe_loop u_loop (
@@ -211,6 +214,7 @@ module parse_engine #(
     .lookahead        (lookahead),
     .lookahead_valid  (lookahead_valid),
     .stall            (stall),
+    .start_hold       (start_hold),
     .next_valid       (next_valid),
     .next_buffer      (next_buffer),
     .next_state       (next_state),
@@ -224,12 +228,14 @@ module parse_engine #(
     .table_access     (table_access),
     .loop_address     (loop_address),
     .loop_read        (loop_read),
+    .loop_idle        (loop_idle),
     .phase            (phase),
     .stage_buffer     (stage_buffer),
     .stage_offset     (stage_offset),
     .stage_lookahead  (stage_lookahead),
     .stage_trailer    (stage_trailer),
     .extract_enable   (extract_enable),
+    .extract_keep     (extract_keep),
     .extract_first    (extract_first)
   );
 
@@ -245,6 +251,7 @@ module parse_engine #(
     .window_valid   (window_valid),
     .phase          (phase),
     .extract_enable (extract_enable),
+    .extract_keep   (extract_keep),
     .extract_first  (extract_first),
     .result_second  (result_second),
     .result_data    (result_data),
@@ -265,7 +272,9 @@ module parse_engine #(
     .cfg_rdata     (cfg_rdata),
     .loop_address  (loop_address),
     .loop_read     (loop_read),
+    .loop_idle     (loop_idle),
     .table_access  (table_access),
+    .start_hold    (start_hold),
     .table_enable  (table_enable),
     .table_address (table_address),
     .rule_write    (rule_write),

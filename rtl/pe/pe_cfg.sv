@@ -16,7 +16,9 @@ module pe_cfg (
   // LOOP
   input  logic [7:0]   loop_address,
   input  logic         loop_read,
+  input  logic         loop_idle,
   output logic         table_access,
+  output logic         start_hold,
 
   // TABLE PINS
   output logic         table_enable,
@@ -45,26 +47,45 @@ module pe_cfg (
     end
   end
 
+  // The fields stay with a commit that waits for the loop.
   always_ff @(posedge clk) begin
-    request_write <= cfg_write;
-    word <= cfg_addr;
-    write_value <= cfg_wdata;
+    if (cfg_valid) begin
+      request_write <= cfg_write;
+      word <= cfg_addr;
+      write_value <= cfg_wdata;
+    end
   end
 
   // DECODE
   logic       low_word;
   logic [3:0] word_index;
+  logic       commit_request;
+  logic       commit_waiting;      // a commit waits for the passes in flight
   logic       commit;
   logic       load;
 
   assign low_word = word[13:4] == 10'd0;
   assign word_index = word[3:0];
-  assign commit = request && request_write && word == 14'd16;
+  assign commit_request = request && request_write && word == 14'd16;
   assign load = request && request_write && word == 14'd17;
+
+  // COMMIT
+  // A commit is made only with both slots empty, and no pass starts while it waits, so every pass
+  // reads the rows wholly from before or wholly from after it.
+  assign start_hold = commit_request | commit_waiting;
+  assign commit = start_hold & loop_idle;
   assign table_access = commit | load;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_waiting <= 1'b0;
+    end else begin
+      commit_waiting <= start_hold & ~loop_idle;
+    end
+  end
+
   // TABLE PINS
-  // A commit or load takes the table cycle from the slot in Stage B, which then reads again.
+  // A load takes the table cycle from the slot in Stage B, which then reads again.
   assign table_enable = table_access | loop_read;
   assign table_address = table_access ? write_value[7:0] : loop_address;
   assign rule_write = commit & write_value[8];
@@ -140,7 +161,7 @@ module pe_cfg (
   logic        response;
   logic [31:0] read_value;
 
-  assign response = (request & ~load) | load_capture;
+  assign response = (request & ~load & ~commit_request) | commit | load_capture;
   assign read_value = (request && !request_write && low_word) ? staging[word_index] : 32'h0000_0000;
 
   always_ff @(posedge clk) begin

@@ -16,6 +16,7 @@ module pe_extract #(
   // SLOTS
   input  logic         phase,
   input  logic         extract_enable,
+  input  logic         extract_keep,
   input  logic         extract_first,
 
   // RESULT BEATS
@@ -139,7 +140,7 @@ module pe_extract #(
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (write[index] & (slot == 1'(set))),
+        .enable    (write[index] & extract_keep & (slot == 1'(set))),
         .test_mode (test_mode),
         .gated_clk (gated_clk)
       );
@@ -157,7 +158,7 @@ module pe_extract #(
     logic [31:0] valid_bits;
 
     always_ff @(posedge clk) begin
-      if (extract_enable && slot == 1'(set)) begin
+      if (extract_enable && extract_keep && slot == 1'(set)) begin
         valid_bits <= write | ({32{~extract_first}} & valid_bits);
       end
     end

@@ -17,6 +17,7 @@ module pe_loop (
   input  logic         stall,
 
   // NEXT PACKET
+  input  logic         start_hold,
   input  logic         next_valid,
   input  logic [1:0]   next_buffer,
   input  logic [7:0]   next_state,
@@ -34,6 +35,7 @@ module pe_loop (
   input  logic         table_access,
   output logic [7:0]   loop_address,
   output logic         loop_read,
+  output logic         loop_idle,
 
   // STAGE A SLOT
   output logic         phase,
@@ -44,6 +46,7 @@ module pe_loop (
 
   // STAGE B SLOT
   output logic         extract_enable,
+  output logic         extract_keep,
   output logic         extract_first
 );
 
@@ -226,7 +229,8 @@ module pe_loop (
   assign ending = truncated | no_match | hit_ends;
   assign advance = transition & ~ending;
   assign result_valid = transition & ending & can_send;
-  assign start_take = (~slot_busy | result_valid) & next_valid;
+  assign start_take = (~slot_busy | result_valid) & next_valid & ~start_hold;
+  assign loop_idle = ~slot_busy & ~reading_busy;
   assign result_buffer = slot_buffer;
 
   logic [3:0] cause;
@@ -250,9 +254,10 @@ module pe_loop (
   assign trailer_flag = ~truncated & ~role & hit_save & hit_trailer;
   assign result_state = {4'h0, cause, 3'b000, trailer_flag, next_offset, hit_lookahead, hit_state};
 
-  // Extraction also runs in a transition that is retried. The retry repeats the same writes, and
-  // after a stall it overwrites what was taken from a byte that was still loading.
+  // The extractors write only in the attempt that is not made again (no stall, and an ending
+  // transition that can send). The keep term is late, so it gates the container writes last.
   assign extract_enable = data_valid;
+  assign extract_keep = ~stall & (~ending | can_send);
   assign extract_first = slot_first;
 
   // SLOT UPDATE

@@ -15,6 +15,7 @@ module beat_sender (
   input  logic [6:0]   header_len,
   output logic         free,
   output logic         free_next,
+  output logic         held,            // a header waits or leaves
 
   // BEAT BUS
   input  logic         in_ready,
@@ -51,6 +52,7 @@ module beat_sender (
 
   // A new header may be loaded while the third beat leaves, since that beat
   // reads only the high bytes.
+  assign held      = loaded;
   assign free      = !loaded || next_beat == 2'd2;
   assign free_next = !load_low &&
                      (!loaded ||

@@ -24,6 +24,7 @@ module crypto_if (
 
   // CONFIGURATION AND EVENTS
   input  logic [1:0]        engine_enable,
+  output logic [1:0]        sender_held,
   output logic              drop_event,
   output logic              decrypt_event,
 
@@ -253,6 +254,7 @@ module crypto_if (
       .header_len   (complete_late ? pending_len : header_len),
       .free         (sender_free[engine]),
       .free_next    (sender_free_next[engine]),
+      .held         (sender_held[engine]),
       .in_ready     (in_ready[engine]),
       .in_valid     (in_valid[engine]),
       .in_first     (in_first[engine]),

@@ -13,6 +13,7 @@ module ingress (
 
   // CONFIGURATION
   input  logic [1:0]        engine_enable,
+  output logic [1:0]        sender_held,
   input  logic [12:0]       start_state,
 
   // RING
@@ -141,10 +142,11 @@ module ingress (
 
   // READY FOR THE NEXT CYCLE
   // Ready promises that the beat then held can move on, counting no context
-  // that might be freed this cycle.
+  // that might be freed this cycle. A first beat held then takes a context
+  // after it, so it counts as one in use.
   assign next_valid = accept || (beat_valid && !beat_moves);
   assign next_first = accept ? expected_kind == BEAT_FIRST : beat_kind == BEAT_FIRST;
-  assign room_next  = {1'b0, contexts_in_use} + {8'd0, take_first} < 9'd128;
+  assign room_next  = {1'b0, contexts_in_use} + {8'd0, take_first} + {8'd0, next_valid && next_first} < 9'd128;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,6 +180,7 @@ module ingress (
       .header_len   (header_len),
       .free         (sender_free[engine]),
       .free_next    (sender_free_next[engine]),
+      .held         (sender_held[engine]),
       .in_ready     (in_ready[engine]),
       .in_valid     (in_valid[engine]),
       .in_first     (in_first[engine]),

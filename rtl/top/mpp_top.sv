@@ -91,6 +91,8 @@ module mpp_top (
 
   // CONFIGURATION
   logic [3:0]        engine_enable;
+  logic [3:0]        engine_open;       // enabled, or a header is held for the engine
+  logic [3:0]        sender_held;
   logic [12:0]       start_state;
   logic              drop_event;
   logic              decrypt_event;
@@ -192,6 +194,9 @@ module mpp_top (
   );
 
   // PARSE ENGINES
+  // An engine whose bit is cleared still takes the header already loaded for it.
+  assign engine_open = engine_enable | sender_held;
+
   parse_engine u_pe0 (
     .pkt_clk    (pkt_clk),
     .pkt_rst_n  (engine_rst_n),
@@ -218,7 +223,7 @@ module mpp_top (
     .cfg_rvalid (cfg_rvalid[0]),
     .cfg_rdata  (cfg_rdata[32*0 +: 32]),
     .role       (1'b0),
-    .enable     (engine_enable[0]),
+    .enable     (engine_open[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:0]),
@@ -251,7 +256,7 @@ module mpp_top (
     .cfg_rvalid (cfg_rvalid[1]),
     .cfg_rdata  (cfg_rdata[32*1 +: 32]),
     .role       (1'b0),
-    .enable     (engine_enable[1]),
+    .enable     (engine_open[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[7:4]),
@@ -284,7 +289,7 @@ module mpp_top (
     .cfg_rvalid (cfg_rvalid[2]),
     .cfg_rdata  (cfg_rdata[32*2 +: 32]),
     .role       (1'b1),
-    .enable     (engine_enable[2]),
+    .enable     (engine_open[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[11:8]),
@@ -317,7 +322,7 @@ module mpp_top (
     .cfg_rvalid (cfg_rvalid[3]),
     .cfg_rdata  (cfg_rdata[32*3 +: 32]),
     .role       (1'b1),
-    .enable     (engine_enable[3]),
+    .enable     (engine_open[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[15:12]),
@@ -338,6 +343,7 @@ module mpp_top (
     .pkt_in_tkeep    (pkt_in_tkeep),
     .pkt_in_tlast    (pkt_in_tlast),
     .engine_enable   (engine_enable[1:0]),
+    .sender_held     (sender_held[1:0]),
     .start_state     (start_state),
     .tail_tag        (tail_tag),
     .contexts_in_use (contexts_in_use),
@@ -433,6 +439,7 @@ module mpp_top (
     .crypto_rsp_tid    (crypto_rsp_tid),
     .crypto_rsp_tuser  (crypto_rsp_tuser),
     .engine_enable     (engine_enable[3:2]),
+    .sender_held       (sender_held[3:2]),
     .drop_event        (drop_event),
     .decrypt_event     (decrypt_event),
     .check_tag         (check_tag),
