@@ -67,7 +67,8 @@ Byte *i* of the packet is byte *i* mod 64 of beat *i* / 64.
   shorter. Its length ``len`` is the number of kept bytes among the first 96.
 - Beats after the second are accepted and discarded.
 - ``tkeep`` is all ones on every beat but the last. On the last beat it is a
-  run of ones from bit 0. Other patterns are not supported.
+  run of ones from bit 0, which may be empty. Other patterns are not
+  supported.
 - A packet of length 0 (a single beat with ``tkeep`` zero) is parsed like any
   other and ends as truncated at its first lookahead.
 - ``pkt_in_tready`` is low while ``pkt_rst_n`` is asserted, while no
@@ -129,7 +130,8 @@ Crypto request
 --------------
 
 A valid/ready source. One request is sent for each packet whose first pass
-ends at a save action.
+ends at a save action. While ``crypto_req_valid`` is high and
+``crypto_req_ready`` is low, the request holds.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +153,8 @@ ends at a save action.
      - Byte offset of the payload in the header
 
 Requests leave in the order in which first passes end, which need not be the
-arrival order. Up to four requests wait inside the block while
-``crypto_req_ready`` is low. Packets that end without a save keep flowing
+arrival order. Up to four requests, the one on ``crypto_req`` included, wait
+inside the block while ``crypto_req_ready`` is low. Packets that end without a save keep flowing
 meanwhile; a further save waits, and holds its first-pass engine once that
 engine's result buffer is full. The crypto engine must return the payload bytes that follow
 ``offset`` in the packet, decrypted or decapsulated, tagged with ``tag``.
@@ -160,8 +162,9 @@ engine's result buffer is full. The crypto engine must return the payload bytes 
 Crypto return
 -------------
 
-An AXI4-Stream subordinate laid out as ``pkt_in``. A return carries at most
-96 inner bytes (at most two beats are kept, as on ``pkt_in``).
+An AXI4-Stream subordinate laid out as ``pkt_in``. Only the first 96 inner
+bytes of a return are used. Further beats are accepted and discarded, as on
+``pkt_in``.
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +252,15 @@ Address map
      - RW
      - 0
      - Bits 3:0 enable engines 0 to 3. Engines 0 and 1 are first-pass
-       engines, 2 and 3 resume engines.
+       engines, 2 and 3 resume engines. An engine whose bit is cleared
+       takes no new packet and finishes those already given to it. Other
+       bits read as zero.
    * - 0x00004
      - ``START``
      - RW
      - 0
-     - Bits 7:0 start state, bits 12:8 its lookahead offset
+     - Bits 7:0 start state, bits 12:8 its lookahead offset. Other bits
+       read as zero.
    * - 0x00008
      - ``STATUS``
      - RO
@@ -292,8 +298,11 @@ Engine words
 
 Each engine holds three tables, written and read through staging
 registers. A commit writes one state's match and next rows and its class's
-extract row in the same table cycle, so a transition always sees a state
-entirely old or entirely new.
+extract row in the same table cycle. It is made only when the engine has no
+pass in flight: the engine starts no new pass from the commit's request on,
+and the commit waits until the passes that it holds have ended. Every pass
+of the engine therefore reads the rows wholly from before or wholly from
+after the commit.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +327,12 @@ entirely old or entirely new.
      - ``COMMIT``
      - WO
      - Bits 7:0 state *s*. Bit 8 writes the match and next rows of *s*,
-       bit 9 writes the extract row of class *s*\[7:2\].
+       bit 9 writes the extract row of class *s*\[7:2\]. Reads as zero.
    * - 17
      - ``LOAD``
      - WO
      - Bits 7:0 state *s*: copies the three rows of *s* into the staging
-       registers
+       registers. Reads as zero.
    * - other
      -
      -
@@ -431,13 +440,14 @@ Each transition of a pass, in state *s* at offset *o*:
 
 1. The window is bytes *o* to *o* + 31. The lookahead field is the 16-bit
    field at *o* + ``lookahead``, where ``lookahead`` is the lookahead offset
-   of *s*.
+   of *s*. A 16-bit field that starts at window byte 31 takes byte *o* + 32
+   as its second byte.
 2. The header length is taken from the length rule of class *s*\[7:2\].
 3. Each enabled extract command of the class copies its field from the
    window into its container when all the field's bytes are valid, and sets
    the container's valid bit. Otherwise the command does nothing. When two
    commands of one transition name the same container, the higher-numbered
-   command wins.
+   command that copies its field wins.
 4. The rules of *s* are compared against the lookahead field. The pass then
    ends, or continues at the hit rule's ``next_state`` and ``next_lookahead``
    at offset *o* + length (held at 127 when the sum exceeds 127).
@@ -480,6 +490,8 @@ Latency and throughput
   ``vec_out_ready`` and ``crypto_req_ready`` stay high and the crypto engine
   returns every request at the same rate.
 - Back-to-back vectors leave one per cycle while ``vec_out_ready`` is high.
+  A vector behind one that leaves straight from its merge may follow it after
+  idle cycles, since it is read from the context store only after the merge.
 - For a resume with no contention, ``vec_out_valid`` rises at most five
   cycles after the cycle of the resume engine's last transition. The count
   by register is given in the plan.
@@ -492,12 +504,18 @@ Outcomes where requests meet
 
    * - Case
      - Outcome
-   * - A commit and a transition read the same state in one table cycle
-     - The commit takes the table cycle and the transition is retried two
-       cycles later, so the transition sees the new rows.
+   * - A commit while the engine parses
+     - The commit waits until the engine's passes in flight have ended, and
+       the engine starts no pass meanwhile. The transfer completes after the
+       commit, so its wait states include the rest of those passes and, with
+       ``vec_out_ready`` low, the time until their results can leave.
    * - A commit while traffic flows
-     - Every vector matches the parse graph either wholly before or wholly
-       after the commit.
+     - Every pass of the engine matches its rows wholly before or wholly
+       after the commit. The two passes of a resumed packet are made by two
+       engines, each with the rows that its engine holds at that pass.
+   * - A load and a transition read the table in one cycle
+     - The load takes the table cycle and the transition reads again two
+       cycles later.
    * - Both first-pass engines end a pass in the same cycle
      - Both results are kept. The order of their context writes is free; the
        vector order at the port stays the arrival order.
@@ -516,8 +534,12 @@ Outcomes where requests meet
    * - An AHB access during ``pkt_rst_n``
      - ERROR, see below.
    * - An AHB access to an engine word while that engine parses
-     - Performed between transitions. A commit stalls both of the engine's
-       slots for one table cycle.
+     - Performed between transitions. A commit waits for the passes in
+       flight, as above.
+   * - ``CTRL`` clears an engine's bit while packets flow
+     - The engine takes no new packet. A header already loaded for it is
+       still sent to it, and every packet that it holds is parsed and
+       leaves in arrival order.
 
 Resets
 ------
@@ -555,11 +577,11 @@ again from 16 ``ahb_clk`` cycles after ``pkt_rst_n`` rises.
 ~~~~~~~~~~~~~~~~~~~
 
 The AHB subordinate and its half of the handshake are reset. Parsing goes on
-undisturbed. The subordinate is in reset from the second rising edge of
-``ahb_clk`` after ``ahb_rst_n`` falls until the second rising edge after it
-rises (its synchronizer). While in reset it drives ``hreadyout`` high and
-``hresp`` low and takes no transfer, so the manager, which shares the reset,
-must start none before that edge. An access that was in progress is
+undisturbed. The subordinate is in reset from the third rising edge of
+``ahb_clk`` after ``ahb_rst_n`` falls through the second rising edge after it
+rises. While in reset it drives ``hreadyout`` high and ``hresp`` low and takes
+no transfer, so the manager, which shares the reset, must start none before
+the third rising edge after the rise. An access that was in progress is
 performed in the packet domain exactly once or not at all, and never with a
 mix of old and new address or data. The first transfer whose address phase
 is taken after the reset ends is held with wait states until the packet

@@ -81,8 +81,10 @@ Configuration bus (``cfg_*``)
     ``cfg_addr`` (the engine word address) and ``cfg_wdata``, sent only while
     ``cfg_ready`` is high and no response is pending. The engine answers
     every request, read or write, with a one-cycle ``cfg_rvalid`` and
-    ``cfg_rdata`` (zero for a write) once the access is complete.
-    ``cfg_ready`` is high when the engine is out of reset.
+    ``cfg_rdata`` (zero for a write) once the access is complete. A commit
+    is complete only after the engine's passes in flight have ended, since
+    the engine starts no pass while it waits. ``cfg_ready`` is high when the
+    engine is out of reset.
 
 State word (``in_state``, ``out_state``, and word 8 of a context)
 
@@ -108,7 +110,9 @@ State word (``in_state``, ``out_state``, and word 8 of a context)
 
 ``role`` is tied at the top: 0 for ``u_pe0`` and ``u_pe1`` (first pass), 1
 for ``u_pe2`` and ``u_pe3`` (resume). ``enable`` is the engine's bit of
-``CTRL``.
+``CTRL``, held high by the top while the engine's header buffer holds a
+packet, so that a header loaded just before the bit is cleared is still
+sent.
 
 Data flow
 ---------
