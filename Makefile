@@ -65,6 +65,21 @@ flat-timing:
 	done; \
 	exit $$status
 
+# B0: both levels' B0 netlists and SPEFs at 1.000 ns.
+FLAT_B0_PERIOD_PS := 1000
+
+.PHONY: flat-timing-b0
+flat-timing-b0:
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+		corner=$${run%_*}; \
+		PKT_PERIOD_PS=$(FLAT_B0_PERIOD_PS) OUT=build/flat_timing_b0/$$run \
+			TOP_NETLIST=build/mpp_top/b0/final.v TOP_SPEF=build/mpp_top/b0/mpp_top_$$corner.spef \
+			PARTITION_NETLIST=build/parse_engine/b0/final.v PARTITION_SPEF=build/parse_engine/b0/parse_engine_$$corner.spef \
+			scripts/flat_timing.sh $$corner $${run#*_} || status=1; \
+	done; \
+	exit $$status
+
 # A partition SPEF with every tenth net left out must fail the check.
 flat-timing-bad:
 	mkdir -p build/flat_timing
@@ -122,14 +137,17 @@ power-sources:
 # project's own checks with their failing cases. Every step runs, and the target fails at the end
 # when any step failed.
 SIGNOFF_STEPS := signoff-parse_engine signoff-parse_engine-b0 signoff-mpp_top signoff-mpp_top-b0 \
-	check-floorplan-final-parse_engine check-floorplan-final-mpp_top vt-share-final \
-	flat-timing latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top scan-data-paths \
+	check-floorplan-final-parse_engine check-floorplan-final-mpp_top vt-share-final vt-share-b0 \
+	flat-timing flat-timing-b0 latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top scan-data-paths \
 	check-floorplan-final-bad-utilization check-floorplan-final-bad-m7-wire check-floorplan-final-bad-m7-share \
 	flat-timing-bad latency-bad scan-shift-bad vt-share-bad scan-data-paths-cases check-views-bad
 
-.PHONY: vt-share-final
+.PHONY: vt-share-final vt-share-b0
 vt-share-final:
 	$(MAKE) --no-print-directory VT_STAGE=final vt-share-parse_engine vt-share-mpp_top
+
+vt-share-b0:
+	$(MAKE) --no-print-directory VT_STAGE=b0/final vt-share-parse_engine vt-share-mpp_top
 
 signoff:
 	@failed=""; \

@@ -121,14 +121,15 @@ signoff-parse_engine: $(PE)/final.odb $(PE)/final.gds $(PE)/synth.v
 # B0
 # The B0 clock (1.000 ns) by timing ECO on the signed-off A0 database: the ECO stage with its setup
 # swaps, started from a copy of the A0 final database in build/LEVEL/b0, which the sign-off's frozen
-# check compares with. Only flavours change, so the fill stands and only the GDS is written again.
+# check compares with. Only flavours of data path cells change (ECO_CLOCK_FROZEN=1 leaves the clock tree
+# as it is), so the fill stands and only the GDS is written again.
 .PHONY: b0-parse_engine signoff-parse_engine-b0
 b0-parse_engine: $(PE)/b0/final.gds
 
 $(PE)/b0/final.odb $(PE)/b0/final.def $(PE)/b0/final.v &: $(PE)/final.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl)
 	mkdir -p $(PE)/b0
 	cp $(PE)/final.odb $(PE)/b0/a0_final.odb
-	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) OUT=$(PE)/b0 CORNERS="slow typical fast" ECO_FROM=a0_final ECO_SETUP=1,eco_b0)
+	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) OUT=$(PE)/b0 CORNERS="slow typical fast" ECO_FROM=a0_final ECO_SETUP=1 ECO_CLOCK_FROZEN=1,eco_b0)
 	$(call openroad_stage,parse_engine,eco_apply,OUT=$(PE)/b0 ECO_FROM=a0_final ECO_TO=final,eco_apply_b0)
 
 $(PE)/b0/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -163,7 +164,7 @@ signoff-parse_engine-b0: $(PE)/b0/final.odb $(PE)/b0/final.gds $(PE)/synth.v
 # The top starts on the placed partition's abstract and reads the routed partition's views once they exist.
 TOP := build/mpp_top
 
-.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/eco.odb $(TOP)/eco_route.odb $(TOP)/final.odb
+.PRECIOUS: $(TOP)/cts.odb $(TOP)/grouted.odb $(TOP)/routed.odb $(TOP)/eco.odb $(TOP)/eco_route.odb $(TOP)/eco_route2.odb $(TOP)/final.odb
 .PHONY: cts-mpp_top route-mpp_top final-mpp_top gds-mpp_top views-mpp_top timing-mpp_top signoff-mpp_top
 
 cts-mpp_top: $(TOP)/cts.odb
@@ -204,20 +205,34 @@ $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stam
 	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_SETUP=1 ECO_HOLD_CORNERS="slow typical fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
 	$(call openroad_stage,mpp_top,eco_apply)
 
-$(TOP)/eco_route.odb: $(TOP)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
-	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)")
-	rm -f $(TOP)/eco_route_access.txt
+TOP_ROUND_ENV := CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)"
+
+# The apply of routing round $(1) into stage $(2), up to four attempts: a DRT-1231 (a pin without an
+# access point) adds the pin to the stage's access list for the next attempt, and the third and fourth
+# reroute every signal net, then the clock nets too (eco_route_apply.tcl).
+top_round_apply = rm -f $(TOP)/$(2)_access.txt; \
 	for attempt in 1 2 3 4; do \
-		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ALL=$$([ $$attempt -ge 3 ] && echo $$((attempt - 2)) || echo 0) \
+		LEVEL=mpp_top OUT=$(TOP) THREADS=$(FLOW_THREADS) PARTITION_VIEWS=$(PE) ECO_ROUTE_ROUND=$(1) ECO_ROUTE_ALL=$$([ $$attempt -ge 3 ] && echo $$((attempt - 2)) || echo 0) \
 			openroad -exit -no_init -threads $(FLOW_THREADS) \
-			flow/scripts/eco_route_apply.tcl > $(TOP)/logs/eco_route_apply_$$attempt.log 2>&1 && exit 0; \
-		grep -o 'Pin .* does not have access point' $(TOP)/logs/eco_route_apply_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP)/eco_route_access.txt || true; \
-		grep -q 'DRT-1231' $(TOP)/logs/eco_route_apply_$$attempt.log || { tail -30 $(TOP)/logs/eco_route_apply_$$attempt.log; exit 1; }; \
-		echo "eco_route_apply attempt $$attempt: DRT-1231, pins now in $(TOP)/eco_route_access.txt"; \
+			flow/scripts/eco_route_apply.tcl > $(TOP)/logs/$(2)_apply_$$attempt.log 2>&1 && exit 0; \
+		grep -o 'Pin .* does not have access point' $(TOP)/logs/$(2)_apply_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' >> $(TOP)/$(2)_access.txt || true; \
+		grep -q 'DRT-1231' $(TOP)/logs/$(2)_apply_$$attempt.log || { tail -30 $(TOP)/logs/$(2)_apply_$$attempt.log; exit 1; }; \
+		echo "$(2) apply attempt $$attempt: DRT-1231, pins now in $(TOP)/$(2)_access.txt"; \
 	done; exit 1
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco_route.odb $(call stamp,flow/scripts/finish.tcl)
-	$(call openroad_stage,mpp_top,finish,$(BACKEND_ENV))
+$(TOP)/eco_route.odb: $(TOP)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) $(TOP_ROUND_ENV))
+	$(call top_round_apply,1,eco_route)
+
+# The second round decides again on the first round's routed wires: the first decides on the wires of
+# the detailed route, and its apply reroutes the nets that it touched (top_rebuild_7 signed off with
+# hold -4.4 ps at FF and 18 pins over the slew limit on such nets).
+$(TOP)/eco_route2.odb: $(TOP)/eco_route.odb
+	$(call openroad_stage,mpp_top,eco_route,$(BACKEND_ENV) $(TOP_ROUND_ENV) ECO_ROUTE_ROUND=2,eco_route2)
+	$(call top_round_apply,2,eco_route2)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco_route2.odb $(call stamp,flow/scripts/finish.tcl)
+	$(call openroad_stage,mpp_top,finish,$(BACKEND_ENV) FINISH_FROM=eco_route2)
 
 # The partition's GDS is merged in, with its SRAMs still empty cells.
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -259,16 +274,17 @@ signoff-mpp_top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v $(PE)/views.do
 
 # TOP B0
 # As for the partition: the ECO's setup swaps on a copy of the signed-off A0 top, at 1.000 ns, reading
-# the B0 partition's views; only flavours change, so only the GDS is written again, with the B0
-# partition's GDS merged in.
-.PHONY: b0-mpp_top signoff-mpp_top-b0
+# the B0 partition's views; only flavours of data path cells change, with the clock tree frozen, so
+# only the GDS is written again, with the B0 partition's GDS merged in.
+.PHONY: b0-mpp_top views-mpp_top-b0 signoff-mpp_top-b0
 b0-mpp_top: $(TOP)/b0/final.gds
+views-mpp_top-b0: $(TOP)/b0/views.done
 
 $(TOP)/b0/final.odb $(TOP)/b0/final.def $(TOP)/b0/final.v &: $(TOP)/final.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl) \
 		$(call stamp,flow/scripts/early_views.tcl) $(PE)/b0/views.done $(PE)/b0/views_early.done
 	mkdir -p $(TOP)/b0
 	cp $(TOP)/final.odb $(TOP)/b0/a0_final.odb
-	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) OUT=$(TOP)/b0 CORNERS="slow typical fast" PARTITION_VIEWS=$(PE)/b0 PARTITION_EARLY=1 ECO_FROM=a0_final ECO_SETUP=1 ECO_HOLD_CORNERS="slow typical fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)",eco_b0)
+	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) OUT=$(TOP)/b0 CORNERS="slow typical fast" PARTITION_VIEWS=$(PE)/b0 PARTITION_EARLY=1 ECO_FROM=a0_final ECO_SETUP=1 ECO_HOLD_CORNERS="slow typical fast" ECO_CLOCK_FROZEN=1,eco_b0)
 	$(call openroad_stage,mpp_top,eco_apply,OUT=$(TOP)/b0 PARTITION_VIEWS=$(PE)/b0 ECO_FROM=a0_final ECO_TO=final,eco_apply_b0)
 
 $(TOP)/b0/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -285,6 +301,12 @@ $(TOP)/b0/final.gds: $(TOP)/b0/final.def $(TOP)/b0/klayout.lyt $(PE)/b0/final.gd
 		-rd tech_file=$(TOP)/b0/klayout.lyt \
 		-rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds_b0.log 2>&1 || { tail -30 $(TOP)/logs/gds_b0.log; exit 1; }
+
+# Hand-off views and parasitics of the B0 top, read by flat timing at 1.000 ns. The wires are those of
+# A0, so the parasitics are too.
+$(TOP)/b0/views.done: $(TOP)/b0/final.odb $(call stamp,flow/scripts/views.tcl) $(call stamp,constraints/mpp_top/func.sdc) $(PE)/b0/views.done
+	$(foreach corner,slow typical fast,$(call openroad_stage,mpp_top,views,OUT=$(TOP)/b0 PARTITION_VIEWS=$(PE)/b0 SDC_VIEW=1 SDC_TEST_FREE=1 CORNERS=$(corner),views_b0_$(corner)) && ) true
+	touch $@
 
 signoff-mpp_top-b0: $(TOP)/b0/final.odb $(TOP)/b0/final.gds $(TOP)/synth.v $(PE)/b0/views.done
 	$(SIGNOFF) run signoff/mpp_top_b0.toml -j $(FLOW_THREADS) --out build/signoff/mpp_top_b0

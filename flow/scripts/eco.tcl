@@ -30,12 +30,33 @@ set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_H
 # Sign-off's clock slew limit is 60 ps at the typical corner; the ECO aims under it.
 set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 56}]
 
+# Clock tree frozen (ECO_CLOCK_FROZEN=1, the B0 ECO): the clock slew, clock root and hold-at-the-clocks
+# steps are left out, the setup step keeps clock gates as they are, and a swap of any cell on a clock
+# net stops the run.
+set clock_frozen [expr {[info exists ::env(ECO_CLOCK_FROZEN)] && $::env(ECO_CLOCK_FROZEN)}]
+proc clock_tree_cell {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set changes {}
 # Masters of the cells that the ECO swaps, as they were read
 set original_master [dict create]
 proc swap_master {inst master} {
-    global original_master
+    global original_master clock_frozen
     set name [$inst getName]
+    if {$clock_frozen && [clock_tree_cell $inst]} {
+        error "clock tree frozen: $name ([[$inst getMaster] getName]) is a clock tree cell"
+    }
     if {![dict exists $original_master $name]} {
         dict set original_master $name [[$inst getMaster] getName]
     }
@@ -125,7 +146,11 @@ proc flavour_master {master step} {
 }
 set resized 0
 set worst_by_net [dict create]
-foreach pin [all_registers -clock_pins] {
+set clock_pins {}
+if {!$clock_frozen} {
+    set clock_pins [all_registers -clock_pins]
+}
+foreach pin $clock_pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set net [$iterm getNet]
@@ -151,6 +176,9 @@ dict for {name entry} $worst_by_net {
     swap_master $inst $bigger
     incr resized
     puts "clock net $name: [format %.1f $worst] ps at $worst_pin, [$inst getName] $master to $bigger"
+}
+if {$clock_frozen} {
+    puts "clock slew step left out: clock tree frozen"
 }
 puts "clock drivers resized: $resized"
 
@@ -179,7 +207,7 @@ proc data_path_drivers {path_end} {
         if {[$master isBlock] || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
             break
         }
-        if {[$pin is_driver]} {
+        if {[$pin is_driver] && !($::clock_frozen && [clock_tree_cell $inst])} {
             lappend drivers [list $inst $pin]
         }
     }
@@ -253,6 +281,9 @@ if {[info exists ::env(ECO_CLOCK_BRANCH)]} {
             lappend clock_steps $names
         }
     }
+}
+if {$clock_frozen && [llength $clock_steps] > 0} {
+    error "clock tree frozen, but the rule names [llength $clock_steps] clock root steps"
 }
 puts "clock root steps: [llength $clock_steps]"
 set kept_steps {}
@@ -378,6 +409,10 @@ proc clock_driver {inst} {
 }
 set clock_swaps 0
 set path_ends [find_timing_paths -path_delay min -scenes $hold_corners -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+if {$clock_frozen} {
+    puts "hold at the clocks left out: clock tree frozen, [llength $path_ends] endpoints below zero"
+    set path_ends {}
+}
 set work {}
 foreach path_end $path_ends {
     set pins [[$path_end path] pins]

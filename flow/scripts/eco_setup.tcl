@@ -1,7 +1,7 @@
 # SETUP, sourced by eco.tcl where the level's rule sets ECO_SETUP=1
 # For each endpoint short of setup at the slow corner (functional mode, test pins at 0), the cells of
 # its data path are tried one flavour faster, nearest the endpoint first, and so is the endpoint's own
-# cell when it is a clock gate, whose setup and delay the flavour sets. A swap stays only where the
+# cell when it is a clock gate, whose setup and delay the flavour sets (not with the clock tree frozen). A swap stays only where the
 # endpoint's setup slack rose, the worst hold slack at the hold corners (eco.tcl) did not fall below
 # the margin or below where it stood, and the level's SLVT share stays under 30% (its limit is 32%).
 set slvt_limit 0.30
@@ -20,10 +20,11 @@ proc slvt_share {} {
 }
 
 proc setup_path_cells {path_end} {
+    global clock_frozen
     set cells {}
     set pins [[$path_end path] pins]
     set endpoint_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
-    if {$endpoint_inst ne "NULL" && $endpoint_inst ne "" && [string match ICG* [[$endpoint_inst getMaster] getName]]} {
+    if {!$clock_frozen && $endpoint_inst ne "NULL" && $endpoint_inst ne "" && [string match ICG* [[$endpoint_inst getMaster] getName]]} {
         lappend cells $endpoint_inst
     }
     foreach {inst pin} [join [data_path_drivers $path_end]] {
