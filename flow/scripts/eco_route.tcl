@@ -13,7 +13,15 @@ source flow/scripts/corners.tcl
 if {$level eq "mpp_top" && [info exists ::env(PARTITION_EARLY)] && $::env(PARTITION_EARLY)} {
     source flow/scripts/early_views.tcl
 }
-read_stage eco
+# A second round (ECO_ROUTE_ROUND=2) decides again on the first round's routed result, with names of
+# its own for the new cells.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+if {$round ni {1 2}} {
+    error "ECO_ROUTE_ROUND is $round, where the routing round has rounds 1 and 2"
+}
+set round_stage [expr {$round == 1 ? "eco_route" : "eco_route2"}]
+set name_prefix [expr {$round == 1 ? "eco" : "eco2"}]
+read_stage [expr {$round == 1 ? "eco" : "eco_route"}]
 set_layers
 set_flow_dont_use
 
@@ -26,11 +34,11 @@ set hold_corners [expr {[info exists ::env(ECO_HOLD_CORNERS)] ? $::env(ECO_HOLD_
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_route.spef
+write_spef $out/$round_stage.spef
 foreach corner $corners {
-    read_spef -corner $corner $out/eco_route.spef
+    read_spef -corner $corner $out/$round_stage.spef
 }
-file delete $out/eco_route.spef
+file delete $out/$round_stage.spef
 set ::clock_tree_built 1
 read_constraints
 set changes {}
@@ -164,7 +172,7 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
         set before [port_offsets $pin_names]
         set setup_before [worst_setup]
         incr clock_delay_index
-        set buffer_name eco_clock_delay_$clock_delay_index
+        set buffer_name ${name_prefix}_clock_delay_$clock_delay_index
         # The buffer goes at the middle of its registers.
         set xs {}
         set ys {}
@@ -305,7 +313,7 @@ if {$route_slew} {
     # writes no database, so the limit stays here)
     sta::worst_slack_cmd max
     set_max_transition $slew_target_ps [current_design]
-    set report_file $out/reports/eco_route_slew.rpt
+    set report_file $out/reports/${round_stage}_slew.rpt
     report_check_types -max_slew -violators > $report_file
     set over_nets [dict create]
     set over_pins 0
@@ -544,7 +552,7 @@ if {$route_slew} {
                 lappend rounded [format %.3f $value]
             }
             incr split_index
-            lappend changes [list eco_split $pins $cell eco_slew_$split_index {*}$rounded]
+            lappend changes [list eco_split $pins $cell ${name_prefix}_slew_$split_index {*}$rounded]
             puts [format "  slew net %s: %.1f ps from %s, %s for %d loads, %d buffers at %s (path %.1f um)" $net_name $before $driver_name $cell [llength $pins] [expr {[llength $rounded] / 2}] $rounded $length]
         }
         incr splits
@@ -598,7 +606,7 @@ foreach endpoint $endpoints {
     }
     for {set n 0} {$n < $count} {incr n} {
         incr index
-        lappend changes [list eco_hold_cell $name $chosen eco_hold_$index]
+        lappend changes [list eco_hold_cell $name $chosen ${name_prefix}_hold_$index]
     }
     puts [format "  %-70s hold %7.1f ps, setup %7.1f ps: %d x %s" $name $hold_ps $setup_ps $count $chosen]
 }
@@ -664,10 +672,10 @@ if {[lsearch -exact $corners typical] >= 0} {
     puts "no typical corner loaded: clock slew not read"
 }
 
-set file [open $out/eco_route_changes.tcl w]
+set file [open $out/${round_stage}_changes.tcl w]
 puts $file "# Written by flow/scripts/eco_route.tcl: delay cells for eco_route_apply.tcl"
 foreach change $changes {
     puts $file $change
 }
 close $file
-puts "ECO delay cells: [llength $changes], in $out/eco_route_changes.tcl"
+puts "ECO delay cells: [llength $changes], in $out/${round_stage}_changes.tcl"

@@ -6,12 +6,19 @@
 # router routes them again incrementally, and the detailed router routes what has no wires, leaving
 # every other net as it was. With no change, the database is written as it was read.
 source flow/scripts/corners.tcl
-read_stage eco
+# The second round (ECO_ROUTE_ROUND=2) starts from the first one's result and reads its route report.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+if {$round ni {1 2}} {
+    error "ECO_ROUTE_ROUND is $round, where the routing round has rounds 1 and 2"
+}
+set round_stage [expr {$round == 1 ? "eco_route" : "eco_route2"}]
+set route_report [expr {$round == 1 ? "routed_drc.rpt" : "eco_route_drc.rpt"}]
+read_stage [expr {$round == 1 ? "eco" : "eco_route"}]
 set_layers
 set block [ord::get_db_block]
 
 set changes {}
-set source [open $out/eco_route_changes.tcl]
+set source [open $out/${round_stage}_changes.tcl]
 foreach line [split [read $source] \n] {
     if {[string match eco_hold_cell* $line] || [string match eco_resize* $line] || [string match eco_clock_delay* $line] ||
         [string match eco_split* $line]} {
@@ -24,8 +31,8 @@ close $source
 # are routed again with the others: the top's first route ended on one short between a top net's M6
 # wire end and a partition's obstruction, after 60 rounds on stubborn tiles.
 set marked_nets {}
-if {[file exists $out/reports/routed_drc.rpt]} {
-    set report [open $out/reports/routed_drc.rpt]
+if {[file exists $out/reports/$route_report]} {
+    set report [open $out/reports/$route_report]
     foreach line [split [read $report] \n] {
         if {![regexp {^\s*srcs:} $line]} continue
         foreach word [regexp -all -inline {net:\S+} $line] {
@@ -37,13 +44,13 @@ if {[file exists $out/reports/routed_drc.rpt]} {
     }
     close $report
 } else {
-    error "no detailed route report $out/reports/routed_drc.rpt to read"
+    error "no detailed route report $out/reports/$route_report to read"
 }
 puts "nets named in the route's violations: [llength $marked_nets] $marked_nets"
 
 if {[llength $changes] == 0 && [llength $marked_nets] == 0} {
     puts "no ECO delay cell and no net in a violation: the database is written unchanged"
-    write_db $out/eco_route.odb
+    write_db $out/$round_stage.odb
     exit 0
 }
 
@@ -229,8 +236,8 @@ foreach inst $new_cells {
 puts "cells beside the new ones: $neighbours"
 # Pins that an earlier attempt of this stage found without an access point (DRT-1231, gathered by the
 # make rule into eco_route_access.txt): their nets lose their wires too.
-if {[file exists $out/eco_route_access.txt]} {
-    set access [open $out/eco_route_access.txt]
+if {[file exists $out/${round_stage}_access.txt]} {
+    set access [open $out/${round_stage}_access.txt]
     foreach pin_name [split [string trim [read $access]] \n] {
         if {$pin_name eq ""} continue
         set slash [string last / $pin_name]
@@ -240,7 +247,7 @@ if {[file exists $out/eco_route_access.txt]} {
             set iterm [$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
         }
         if {$iterm eq "NULL" || $iterm eq ""} {
-            error "eco_route_access.txt names pin $pin_name, which the database does not hold"
+            error "${round_stage}_access.txt names pin $pin_name, which the database does not hold"
         }
         # Every net of the register and of the cells around it (within 2 um, in its row and the rows
         # above and below), clock nets too, is routed again.
@@ -320,7 +327,7 @@ puts "non-default rules taken off kept wires for this route: [expr {[llength $ke
 
 # DETAILED ROUTE
 detailed_route \
-    -output_drc $out/reports/eco_route_drc.rpt \
+    -output_drc $out/reports/${round_stage}_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1
 if {![design_is_routed]} {
@@ -329,4 +336,4 @@ if {![design_is_routed]} {
 foreach {net rule} $kept_rules {
     $net setNonDefaultRule $rule
 }
-write_db $out/eco_route.odb
+write_db $out/$round_stage.odb
