@@ -205,7 +205,13 @@ $(TOP)/eco.odb: $(TOP)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stam
 	$(call openroad_stage,mpp_top,eco,$(BACKEND_ENV) CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_SETUP=1 ECO_HOLD_CORNERS="slow typical fast" ECO_CLOCK_CHAIN="clkdly_root_*" ECO_CLOCK_TRUNK="$(TOP_CLOCK_TRUNK)" ECO_CLOCK_BRANCH="$(TOP_CLOCK_BRANCH)")
 	$(call openroad_stage,mpp_top,eco_apply)
 
-TOP_ROUND_ENV := CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)"
+# The round reads setup at 1.000 ns. A port-skew clock change may take the worst setup slack there down
+# to -20 ps: A0 signs off at 1.0416 ns, where that leaves +21.6 ps, and the B0 ECO's setup swaps mend
+# paths at 1.000 ns without touching the clock tree. top_rebuild_7's round left two early groups
+# (5 registers, 69.7 ps against 52.1 at sign-off), since every delay cell that brought them within the
+# limit took the worst setup slack at SS below zero at 1.000 ns.
+TOP_ROUND_ENV := CORNERS="slow typical fast" PARTITION_VIEWS=$(PE) PARTITION_EARLY=1 ECO_HOLD_CORNERS="slow typical fast" ECO_ROUTE_HOLD_MARGIN_PS=6 \
+	ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(TOP_PORT_SKEW_SKIP)" ECO_PORT_SKEW_SETUP_FLOOR_PS=20
 
 # The apply of routing round $(1) into stage $(2), up to four attempts: a DRT-1231 (a pin without an
 # access point) adds the pin to the stage's access list for the next attempt, and the third and fourth

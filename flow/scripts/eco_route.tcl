@@ -63,9 +63,12 @@ set next_size {
 #   brings the group closest to the mean at every corner (tried in this session on the unrouted net);
 # - late registers get their clock driver one size up in the fastest flavour, where that brings them
 #   closer.
-# A change that lowers the worst setup slack at any corner is not made. Hold is repaired after it,
-# below, with the change in place. Ports in ECO_PORT_SKEW_SKIP (clocks, resets, test pins) are left out.
+# A change that takes the worst setup slack at any corner below the floor (ECO_PORT_SKEW_SETUP_FLOOR_PS
+# under zero, 0 unless set), or lowers it where it was already below, is not made. Hold is repaired
+# after it, below, with the change in place. Ports in ECO_PORT_SKEW_SKIP (clocks, resets, test pins)
+# are left out.
 set port_skew_ps [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 48.0}]
+set setup_floor [expr {-1e-12 * ([info exists ::env(ECO_PORT_SKEW_SETUP_FLOOR_PS)] ? $::env(ECO_PORT_SKEW_SETUP_FLOOR_PS) : 0.0)}]
 set port_skip [expr {[info exists ::env(ECO_PORT_SKEW_SKIP)] ? $::env(ECO_PORT_SKEW_SKIP) : ""}]
 set clock_delay_index 0
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
@@ -194,7 +197,7 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
             set setup_after [worst_setup]
             set setup_ok 1
             foreach b $setup_before a $setup_after {
-                if {$a < min(0.0, $b) - 1e-13} { set setup_ok 0 }
+                if {$a < min($::setup_floor, $b) - 1e-13} { set setup_ok 0 }
             }
             puts [format "  %s (%d registers): worst offset %.1f ps with %s%s" $net_name [llength $pin_names] [worst_offset $after] $cell [expr {$setup_ok ? "" : ", setup falls"}]]
             if {$setup_ok && [worst_offset $after] < $best_worst} {
@@ -233,7 +236,7 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
             set after [port_offsets $pin_names]
             set setup_ok 1
             foreach b $setup_before a [worst_setup] {
-                if {$a < min(0.0, $b) - 1e-13} { set setup_ok 0 }
+                if {$a < min($::setup_floor, $b) - 1e-13} { set setup_ok 0 }
             }
             if {$setup_ok && [worst_offset $after] < $best_worst - 0.5} {
                 set best $candidate
@@ -622,6 +625,7 @@ set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(
 if {[lsearch -exact $corners typical] >= 0} {
     set typical_scenes [list [sta::find_scene typical]]
     set worst_by_net [dict create]
+    set sinks_by_net [dict create]
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
@@ -634,13 +638,25 @@ if {[lsearch -exact $corners typical] >= 0} {
             }
         }
         set name [$net getName]
+        set pin_name [get_full_name $pin]
         if {![dict exists $worst_by_net $name] || $slew > [lindex [dict get $worst_by_net $name] 1]} {
-            dict set worst_by_net $name [list $net $slew]
+            dict set worst_by_net $name [list $net $slew $pin_name]
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            dict lappend sinks_by_net $name [list $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
         }
     }
+    # A buffer of BUFx10 or larger whose net is still over the target is held by its wire, not its
+    # drive: top_rebuild_7 signed off at 70.8 ps on one register far from the other 20 sinks of its
+    # leaf after BUFx8 to BUFx10, which took 78.5 ps only to 70.8. Such a net's sinks are halved
+    # across the longer side of their box, and the half with the worst pin gets a clone of the driver
+    # at its middle, fed from the driver's input: the same level of the tree, with a short wire each.
+    set clone_sizes {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set clones 0
     set resizes 0
     dict for {name entry} $worst_by_net {
-        lassign $entry net slew
+        lassign $entry net slew worst_name
         if {$slew <= $clock_slew_target_ps} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} continue
@@ -648,6 +664,41 @@ if {[lsearch -exact $corners typical] >= 0} {
         set master [[$inst getMaster] getName]
         if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_(R|L|SL))$} $master -> size suffix]} {
             puts [format "  clock net %s: %.1f ps, driver %s not resized" $name $slew $master]
+            continue
+        }
+        if {$size in $clone_sizes} {
+            set sinks [expr {[dict exists $sinks_by_net $name] ? [dict get $sinks_by_net $name] : {}}]
+            if {[llength $sinks] < 2} {
+                puts [format "  clock net %s: %.1f ps, one sink behind %s; left" $name $slew $master]
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach sink $sinks {
+                lappend xs [lindex $sink 1]
+                lappend ys [lindex $sink 2]
+            }
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set sorted [lsort -real -index $axis $sinks]
+            set half [expr {[llength $sorted] / 2}]
+            set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+            set moved [lindex $parts 1]
+            if {[lsearch -exact -index 0 [lindex $parts 0] $worst_name] >= 0} {
+                set moved [lindex $parts 0]
+            }
+            set pins {}
+            set cx 0.0
+            set cy 0.0
+            foreach sink $moved {
+                lappend pins [lindex $sink 0]
+                set cx [expr {$cx + [lindex $sink 1] / [llength $moved]}]
+                set cy [expr {$cy + [lindex $sink 2] / [llength $moved]}]
+            }
+            incr clones
+            set clone_name ${name_prefix}_clock_clone_$clones
+            lappend changes [list eco_clock_clone [$inst getName] $pins $master $clone_name [format %.3f $cx] [format %.3f $cy]]
+            puts [format "  clock net %s: %.1f ps at the typical corner at %s, %s cloned as %s for %d of %d sinks at %.3f %.3f" \
+                $name $slew $worst_name [$inst getName] $clone_name [llength $pins] [llength $sinks] $cx $cy]
             continue
         }
         if {![dict exists $next_size $size]} {
@@ -667,7 +718,7 @@ if {[lsearch -exact $corners typical] >= 0} {
         incr resizes
         puts [format "  clock net %s: %.1f ps at the typical corner, %s %s to %s" $name $slew [$inst getName] $master $bigger]
     }
-    puts "clock drivers one size up: $resizes"
+    puts "clock drivers one size up: $resizes, cloned: $clones"
 } else {
     puts "no typical corner loaded: clock slew not read"
 }

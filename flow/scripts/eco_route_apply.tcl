@@ -21,7 +21,7 @@ set changes {}
 set source [open $out/${round_stage}_changes.tcl]
 foreach line [split [read $source] \n] {
     if {[string match eco_hold_cell* $line] || [string match eco_resize* $line] || [string match eco_clock_delay* $line] ||
-        [string match eco_split* $line]} {
+        [string match eco_split* $line] || [string match eco_clock_clone* $line]} {
         lappend changes $line
     }
 }
@@ -137,6 +137,53 @@ proc eco_split {pin_names cell name args} {
         incr index
     }
 }
+# A clone of a clock driver for part of its sinks (eco_route.tcl, CLOCK SLEW): a buffer in front of
+# those sinks, whose input then moves to the driver's own input net. The driver's net loses those
+# sinks, so its wires go too.
+set rerouted_nets {}
+proc eco_clock_clone {driver_name pin_names cell name x y} {
+    global block new_cells rerouted_nets
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL" || $driver eq ""} {
+        error "ECO clock clone of $driver_name, which the database does not hold"
+    }
+    set pins [get_pins $pin_names]
+    if {[llength $pins] != [llength $pin_names]} {
+        error "ECO clock clone for $pin_names, of which the database holds [llength $pins]"
+    }
+    set source ""
+    set driven ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set source [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set driven [$iterm getNet]
+        }
+    }
+    if {$source eq "" || $source eq "NULL" || $driven eq "" || $driven eq "NULL"} {
+        error "ECO clock clone of $driver_name, which has no input or output net"
+    }
+    set created [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net -location [list $x $y]]
+    set inst [sta::sta_to_db_inst $created]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "insert_buffer made no cell for $name"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $source
+        } elseif {[$iterm isOutputSignal]} {
+            [$iterm getNet] setSigType CLOCK
+            set rule [$driven getNonDefaultRule]
+            if {$rule ne "NULL" && $rule ne ""} {
+                [$iterm getNet] setNonDefaultRule $rule
+            }
+        }
+    }
+    lappend new_cells $inst
+    lappend rerouted_nets $driven
+    puts "[$inst getName] ($cell), a clone of $driver_name, at $x $y for [llength $pin_names] clock pins"
+}
 # A clock driver one size up (eco_route.tcl, CLOCK SLEW): its footprint changes, so it is legalized
 # and routed again like a new cell.
 proc eco_resize {name from to} {
@@ -202,6 +249,9 @@ foreach inst $new_cells {
         if {[$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach net $rerouted_nets {
+    dict set touched [$net getName] $net
 }
 # The detailed router can find no access point on a pin beside a new cell, on a net that was not
 # touched (DRT-1231): the nets of every cell that a new cell's box, widened by two placement sites
