@@ -89,7 +89,7 @@ run that shows the fix. Bench runs are named by their ``+test`` argument.
        of the row, and an update between two writes mixed two graphs.
      - serious
      - Staging registers and a commit that writes all three tables in one
-       table cycle.
+       table cycle, made only while the engine has no pass in flight.
      - ``table_update``
    * - DR-12
      - A 44-byte runt after a 96-byte packet read TCP's data offset from
@@ -453,3 +453,40 @@ through an independent review yet, and each is covered by the run named.
        own input (569 ps at SS), behind the first half of its path.
      - Not exercised yet: no split path in ``top_rebuild_7``'s round was
        longer than 300 um (the longest 202.7 um)
+   * - A commit waits until its engine's passes in flight have ended, and
+       the engine starts no pass meanwhile.
+     - A pass that read a looping state before and after a commit mixed
+       old and new rows.
+     - ``table_update`` (walks across a commit)
+   * - The extractors write only in an attempt that is not made again.
+     - A transition made again after a commit kept the containers that
+       its first attempt had written with the old row.
+     - ``table_update`` (passes held across a commit) fails without both
+       changes. With commits made only between passes, every attempt of a
+       transition reads the same rows, so this change alone is not seen at
+       the ports.
+   * - The top holds a partition's ``enable`` high while its header buffer
+       holds a packet for it.
+     - A header loaded just before its engine's ``CTRL`` bit was cleared
+       was never sent, and every later vector waited behind it.
+     - ``backpressure`` (``CTRL`` written in bursts)
+   * - Ingress counts a first beat held in its input register as a
+       context in use when it computes ``pkt_in_tready``.
+     - A 129th one-beat packet was taken while all 128 contexts were in
+       use.
+     - ``backpressure`` (one-beat packets against a full ring)
+   * - The B0 ECO of both levels runs with the clock tree frozen.
+     - The requirements freeze the clock tree for B0, and the top's B0
+       rule had named clock root groups, while the clock slew and
+       hold-at-the-clocks steps ran in every ECO.
+     - Not run yet on this RTL: ``make b0-parse_engine``, ``make
+       b0-mpp_top``
+   * - A second routing round at the top decides again on the first
+       round's routed wires. A clock net still over the slew target behind
+       a BUFx10 or larger gets a clone of its driver, and a port-skew
+       clock change may take the setup slack at 1.000 ns to -20 ps.
+     - ``top_rebuild_7`` signed off with hold -4.4 ps at FF and 18 slew
+       pins on nets that the first round's apply had rerouted, one clock
+       pin at 70.8 ps behind a BUFx10, and two port-register groups that
+       the round had left for setup at 1.000 ns.
+     - Not run yet

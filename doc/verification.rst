@@ -267,14 +267,22 @@ Test plan
        packets that begin at that header, back to back and of lengths 0,
        31, 32, 33, 64 and 96. Then 64 extract rows committed in turn to
        state 192 with ``START`` there, two packets each, the second the
-       first with every bit inverted.
+       first with every bit inverted. Then engine 0 alone, with passes that
+       end in a save held by ``crypto_req_ready`` low so that their last
+       transition is made again, and a commit that moves a command from
+       container 0 to container 5 while they wait. Then 80 walks back to
+       back through one looping state (16 steps, one byte each into
+       container 1) on both first-pass engines, with a commit among them
+       that ends the walk at its first step.
      - Address map rules. Vectors before the commits match the old graph,
        vectors of packets that arrive after them the new one, and every
        vector one of the two. ``LOAD`` reads back the new and the old rows.
        The start state's lookahead offset, a first transition that waits
        for byte 32, and a byte 32 past the header's end. Every extract
        command writes every bit of every container, and of two commands on
-       one container the higher-numbered wins.
+       one container the higher-numbered wins. A held pass keeps container
+       0 or container 5, never both. Every walk has all sixteen steps of
+       the old rows or the one step of the new.
      - DR-08, DR-11, commit outcome, Address map
    * - ``backpressure``
      - ``CTRL`` with no first-pass engine, with no resume engine, and with
@@ -283,11 +291,16 @@ Test plan
        taken one vector at a time for 128 steps, each step refilled. Four
        saves whose requests ``crypto_req_ready`` holds, answered before they
        are taken, then 60 plain packets. Random stalls on every port with
-       slow, reordered returns. Returns after 700 cycles.
+       slow, reordered returns. Returns after 700 cycles. ``CTRL`` written
+       0xE, 0xD, 0xB and 0x7, each at 16 points of a burst of 20 saves.
+       One-beat packets back to back with ``vec_out`` stopped, then one
+       vector taken at a time with packets waiting.
      - ``pkt_in_tready`` and ``crypto_rsp_tready`` low while their engines
        are off. Exactly 128 packets taken, ``pkt_in_tready`` low,
        ``STATUS`` 128. A vector taken frees its own context only. All 64
-       vectors leave while the four requests wait.
+       vectors leave while the four requests wait. After each ``CTRL``
+       write every packet of the burst leaves within 1,000 cycles. Never
+       more than 128 one-beat packets in the block.
      - DR-19, ``tready`` rules
    * - ``latency``
      - Single resumes of 2, 3 and 4 transitions with nothing else in flight.

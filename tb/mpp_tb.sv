@@ -284,6 +284,11 @@ module mpp_tb;
     end
   endtask
 
+  task automatic commit_state(int engine, tables source, bit [7:0] state);
+    stage_state(engine, source, state);
+    u_ahb.write(engine_word(engine, WORD_COMMIT), {22'd0, 2'b11, state});
+  endtask
+
   task automatic configure(tables source);
     u_ahb.write(START, {19'd0, source.start_lookahead, source.start_state});
     u_ahb.write(CTRL, 32'hF);
@@ -1221,6 +1226,9 @@ module mpp_tb;
     moved_start();
     extract_sweep();
     check_registers("after START moves");
+    commit_while_held();
+    commit_mid_pass();
+    check_registers("after commits during passes");
   endtask
 
   // START MOVES
@@ -1296,6 +1304,131 @@ module mpp_tb;
     u_ahb.write(CTRL, 32'hF);
   endtask
 
+  // COMMITS DURING PASSES
+  // Every pass walks the loop state (0x30) sixteen times, two bytes a step,
+  // and takes the byte under each step into container 1. The committed next
+  // row ends the walk at its first step.
+  task automatic commit_mid_pass();
+    tables     home = sb.first_tables[0];
+    tables     walk = home.copy();
+    tables     ended;
+    bit [31:0] any = rule(16'h0000, 16'h0000);
+    bit [15:0] again = go(LOOP, 5'd0);
+    bit [15:0] last = {3'b001, 5'd0, LOOP};
+    int        old_count = sb.matched_candidate[0];
+    int        new_count = sb.matched_candidate[1];
+
+    walk.match_row[LOOP] = rules(any, any, any, any);
+    walk.next_row[LOOP] = results(again, again, again, again);
+    walk.extract_row[LOOP[7:2]] = '0;
+    walk.extract_row[LOOP[7:2]][15:0] = take_byte(0, 1);
+    walk.extract_row[LOOP[7:2]][207:192] = fixed_length(2);
+    walk.start_state = LOOP;
+    walk.start_lookahead = 5'd0;
+    ended = walk.copy();
+    ended.next_row[LOOP] = results(last, last, last, last);
+
+    drain("before the walk graph");
+    for (int engine = 0; engine < 2; engine++) commit_state(engine, walk, LOOP);
+    point_start(walk);
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int j = 0; j < 2; j++) stage(engine, WORD_NEXT + j, ended.next_row[LOOP][32*j +: 32]);
+    end
+
+    // Walks back to back, with the commit among them
+    sb.first_tables.push_back(ended);
+    for (int i = 0; i < 80; i++) begin
+      packet item = make.random_bytes(96);
+      item.kind = "walk of state 0x30";
+      send(item);
+    end
+    pkt_cycles(200);
+    for (int engine = 0; engine < 2; engine++)
+      u_ahb.write(engine_word(engine, WORD_COMMIT), {22'd0, 2'b01, LOOP});
+    void'(sb.first_tables.pop_front());
+    if (u_source.idle()) fail("bench: the walks ended before the commit");
+    drain("walks across a commit");
+    if (sb.matched_candidate[0] == old_count || sb.matched_candidate[1] == new_count)
+      fail("bench: the commit did not fall inside the walks");
+
+    point_start(home);
+    for (int engine = 0; engine < 2; engine++) commit_state(engine, home, LOOP);
+  endtask
+
+  // Engine 0 parses alone and every pass ends in a save, so with
+  // crypto_req_ready low its results wait and each last transition is made
+  // again until the requests move. The commit in between moves class 5's
+  // command from container 0 to container 5.
+  task automatic commit_while_held();
+    tables     home = sb.first_tables[0];
+    tables     held = home.copy();
+    tables     moved;
+    bit [7:0]  first_state = 8'h10;
+    bit [7:0]  last_state = 8'h14;
+    bit [31:0] any = rule(16'h0000, 16'h0000);
+    bit [15:0] onward = go(last_state, 5'd0);
+    bit [15:0] saved = save(TCP, 5'd0, 1'b0);
+    bit        committed = 1'b0;
+    int        waited = 0;
+
+    held.match_row[first_state] = rules(any, any, any, any);
+    held.next_row[first_state] = results(onward, onward, onward, onward);
+    held.extract_row[first_state[7:2]] = '0;
+    held.extract_row[first_state[7:2]][207:192] = fixed_length(2);
+    held.match_row[last_state] = rules(any, any, any, any);
+    held.next_row[last_state] = results(saved, saved, saved, saved);
+    held.extract_row[last_state[7:2]] = '0;
+    held.extract_row[last_state[7:2]][15:0] = take_byte(0, 0);
+    held.extract_row[last_state[7:2]][207:192] = fixed_length(2);
+    held.start_state = first_state;
+    held.start_lookahead = 5'd0;
+    moved = held.copy();
+    moved.extract_row[last_state[7:2]][15:0] = take_byte(0, 5);
+
+    u_ahb.write(CTRL, 32'hD);
+    commit_state(0, held, first_state);
+    commit_state(0, held, last_state);
+    point_start(held);
+    stage(0, WORD_EXTRACT, moved.extract_row[last_state[7:2]][31:0]);
+
+    // Fill the request queue and the engine's result buffer
+    u_crypto.ready_percent = 0;
+    sb.first_tables.push_back(moved);
+    for (int i = 0; i < 16; i++) begin
+      packet item = make.random_bytes(20);
+      packet inner = make.random_bytes(24);
+      item.kind = "held at state 0x14";
+      item.inner = inner.bytes;
+      send(item);
+    end
+    pkt_cycles(100);
+
+    // The commit may wait for the held passes, so the requests are let go
+    // while its transfer is still open
+    fork
+      begin
+        u_ahb.write(engine_word(0, WORD_COMMIT), {22'd0, 2'b10, last_state});
+        committed = 1'b1;
+      end
+    join_none
+    pkt_cycles(40);
+    u_crypto.ready_percent = 100;
+    while (!committed) begin
+      @(posedge pkt_clk);
+      if (++waited > 4000) begin
+        fail("commit of class 5 to engine 0 still open 4000 cycles after the held results could leave");
+        break;
+      end
+    end
+    void'(sb.first_tables.pop_front());
+    drain("held results across a commit");
+
+    point_start(home);
+    commit_state(0, home, first_state);
+    commit_state(0, home, last_state);
+    u_ahb.write(CTRL, 32'hF);
+  endtask
+
   // BACK-PRESSURE
   task automatic fill_contexts(bit with_saves);
     longint    accepted = u_source.accepted;
@@ -1325,6 +1458,57 @@ module mpp_tb;
     u_ahb.expect_read(STATUS, 32'd128, "STATUS with every context in use");
     u_sink.ready_percent = 100;
     drain("full ring");
+  endtask
+
+  function automatic packet one_beat();
+    return make.cut(make.vlan_packet(make.random.chance(50), 96), make.random.range(1, 64));
+  endfunction
+
+  task automatic ring_overrun(string text);
+    fail(text);
+    // The design holds more packets than contexts, so both sides start again
+    restart_packet_domain();
+    u_sink.credits = -1;
+    u_sink.ready_percent = 100;
+  endtask
+
+  // One-beat packets back to back against the last free context, first with
+  // vec_out stopped, then with one vector taken at a time
+  task automatic single_beat_ring();
+    longint accepted = u_source.accepted;
+    int     waited = 0;
+
+    u_sink.ready_percent = 0;
+    for (int i = 0; i < CONTEXTS + 12; i++) send(one_beat());
+    while (u_source.accepted - accepted < CONTEXTS && waited < 4000) begin
+      @(negedge pkt_clk);
+      waited++;
+    end
+    pkt_cycles(100);
+    if (u_source.accepted - accepted != CONTEXTS) begin
+      ring_overrun($sformatf("pkt_in took %0d one-beat packets with vec_out stopped, expected exactly %0d",
+                             u_source.accepted - accepted, CONTEXTS));
+      return;
+    end
+
+    u_sink.credits = 0;
+    u_sink.ready_percent = 100;
+    for (int step = 0; step < 40; step++) begin
+      while (u_source.queue.size() < 4) send(one_beat());
+      u_sink.credits = 1;
+      repeat (12) begin
+        @(negedge pkt_clk);
+        if (sb.in_use() > CONTEXTS) begin
+          ring_overrun({$sformatf("pkt_in took a one-beat packet with all %0d contexts in use: ", CONTEXTS),
+                        $sformatf("%0d packets accepted and %0d vectors taken, ", sb.ring.arrivals,
+                                  sb.ring.vector_count),
+                        $sformatf("expected at most %0d more accepted than taken", CONTEXTS)});
+          return;
+        end
+      end
+    end
+    u_sink.credits = -1;
+    drain("one-beat packets against a full ring");
   endtask
 
   // Ports stay closed while no engine of their pass is enabled
@@ -1361,6 +1545,37 @@ module mpp_tb;
     traffic(150);
     drain("engines 0 and 3");
     u_ahb.write(CTRL, 32'hF);
+    disable_mid_burst();
+  endtask
+
+  // Each engine is switched off at a sweep of points in a burst of saves,
+  // and must still finish every packet already given to it
+  task automatic disable_mid_burst();
+    bit [3:0] values [4] = '{4'hE, 4'hD, 4'hB, 4'h7};
+    int       limit = 1000;
+
+    u_crypto.latency = 4;
+    foreach (values[v]) begin
+      string stops = "";
+      for (int delay = 0; delay < 48; delay += 3) begin
+        int waited = 0;
+        for (int i = 0; i < 20; i++) send(make.tunnel(78, 1'b1));
+        pkt_cycles(delay);
+        u_ahb.write(CTRL, {28'd0, values[v]});
+        while (!(u_source.idle() && u_crypto.idle() && sb.in_use() == 0) && waited < limit) begin
+          @(posedge pkt_clk);
+          waited++;
+        end
+        if (waited == limit) stops = {stops, $sformatf(" %0d (%0d in flight)", delay, sb.in_use())};
+        u_ahb.write(CTRL, 32'hF);
+        drain("burst after an engine was switched off");
+      end
+      if (stops != "")
+        fail({$sformatf("CTRL 0x%h written in a burst of saves: every packet expected on vec_out, ", values[v]),
+              $sformatf("but vectors stopped for %0d cycles, until CTRL returned to F, ", limit),
+              $sformatf("for writes at cycles%s", stops)});
+    end
+    u_crypto.latency = 20;
   endtask
 
   // Plain saves go on while crypto_req_ready holds the request queue full
@@ -1423,6 +1638,7 @@ module mpp_tb;
   task automatic run_backpressure();
     engine_enables();
     fill_contexts(1'b0);
+    single_beat_ring();
     step_full_ring();
     requests_held();
     u_crypto.latency = 300;

@@ -355,24 +355,27 @@ package ref_model;
     function bit crypto_return(tables resume_tables, bit [7:0] tag, bit decrypt_error,
                                bit [7:0] next_header, header inner, return_timing_t timing);
       flight packet = find(tag[6:0]);
-      pass_result first;
       pass_result second;
       if (packet == null || packet.state != WAITING || packet.lap != tag[7] || timing == WHILE_PARSING ||
           (timing == AFTER_REQUEST && packet.tag_seen < 0)) begin
         drop_count++;
         return 1'b0;
       end
-      first = packet.first[0];
       packet.returned = 1'b1;
       packet.state = DONE;
       if (decrypt_error) begin
         decrypt_count++;
-        packet.expected.push_back(decrypt_failure(first.result));
+        foreach (packet.first[i]) packet.expected.push_back(decrypt_failure(packet.first[i].result));
         return 1'b1;
       end
-      second = parse(resume_tables, inner, first.next_state, first.next_lookahead, 1'b1,
-                     first.trailer, next_header);
-      packet.expected.push_back(merge(first.result, second.result, second.cause));
+
+      // One merged vector for each admissible first pass
+      foreach (packet.first[i]) begin
+        pass_result first = packet.first[i];
+        second = parse(resume_tables, inner, first.next_state, first.next_lookahead, 1'b1,
+                       first.trailer, next_header);
+        packet.expected.push_back(merge(first.result, second.result, second.cause));
+      end
       return 1'b1;
     endfunction
 
