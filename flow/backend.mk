@@ -25,10 +25,12 @@ $(PE)/routed.odb: $(PE)/grouted.odb $(call stamp,flow/scripts/route.tcl)
 	$(call openroad_stage,parse_engine,route,$(BACKEND_ENV))
 
 # TIMING ECO
-# Clock slew at the typical corner and hold at the fast corner, mended on the routed database with every
-# corner read from its own extraction
-$(PE)/eco.odb: $(PE)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_apply.tcl)
-	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) CORNERS="slow typical fast")
+# Clock slew at the typical corner, setup at the slow corner (at 1.000 ns) and hold at the fast corner,
+# mended on the routed database with every corner read from its own extraction. The partition rebuilt
+# on the RTL of 0549588 routed at -41.6 ps at SS at 1.000 ns (0.0 ps at 1.0416 ns), on the window's
+# lookahead select behind a buffer tree that the routed wires had slowed, so the setup swaps run here too.
+$(PE)/eco.odb: $(PE)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,flow/scripts/eco_setup.tcl) $(call stamp,flow/scripts/eco_apply.tcl)
+	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) CORNERS="slow typical fast" ECO_SETUP=1)
 	$(call openroad_stage,parse_engine,eco_apply)
 
 # HOLD DELAY CELLS
