@@ -33,11 +33,15 @@ $(PE)/eco.odb: $(PE)/routed.odb $(call stamp,flow/scripts/eco.tcl) $(call stamp,
 	$(call openroad_stage,parse_engine,eco,$(BACKEND_ENV) CORNERS="slow typical fast" ECO_SETUP=1)
 	$(call openroad_stage,parse_engine,eco_apply)
 
-# HOLD DELAY CELLS
+# HOLD DELAY CELLS AND PORT SKEW
 # What the swaps leave short of hold gets delay cells and a routing round (eco_route.tcl decides,
-# eco_route_apply.tcl changes and routes).
+# eco_route_apply.tcl changes and routes). Port registers are brought within 48 ps of the mean clock
+# arrival there too: the limit is 5% of the period, 50 ps at B0, whose ECO leaves the clock tree as it
+# is. The partition on the RTL of 0549588 passed at A0 and missed at B0 by 0.9 ps (u_cfg/cfg_rdata[30]
+# 50.9 ps late at SS, 2 of 697 port registers over).
+PE_PORT_SKEW_SKIP := pkt_clk pkt_rst_n scan_en test_mode
 $(PE)/eco_route.odb: $(PE)/eco.odb $(call stamp,flow/scripts/eco_route.tcl) $(call stamp,flow/scripts/eco_route_apply.tcl)
-	$(call openroad_stage,parse_engine,eco_route,$(BACKEND_ENV) CORNERS="slow fast")
+	$(call openroad_stage,parse_engine,eco_route,$(BACKEND_ENV) CORNERS="slow fast" ECO_PORT_SKEW=1 ECO_PORT_SKEW_SKIP="$(PE_PORT_SKEW_SKIP)")
 	$(call openroad_stage,parse_engine,eco_route_apply)
 
 # FILL AND FINAL DATABASE
