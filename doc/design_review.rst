@@ -479,8 +479,9 @@ through an independent review yet, and each is covered by the run named.
      - The requirements freeze the clock tree for B0, and the top's B0
        rule had named clock root groups, while the clock slew and
        hold-at-the-clocks steps ran in every ECO.
-     - Not run yet on this RTL: ``make b0-parse_engine``, ``make
-       b0-mpp_top``
+     - ``pe_signoff_9``: the partition's B0 ECO left out its clock steps
+       and swapped two data path cells, and sign-off's ``frozen`` check
+       passed. The top's B0 is not run yet.
    * - A second routing round at the top decides again on the first
        round's routed wires. A clock net still over the slew target behind
        a BUFx10 or larger gets a clone of its driver, and a port-skew
@@ -490,3 +491,10 @@ through an independent review yet, and each is covered by the run named.
        pin at 70.8 ps behind a BUFx10, and two port-register groups that
        the round had left for setup at 1.000 ns.
      - Not run yet
+   * - The partition's A0 ECO runs the setup swaps, and its routing round
+       the port-skew step (48 ps target).
+     - On the RTL of ``0549588`` the partition routed at -41.6 ps at SS at
+       1.000 ns (0.0 ps at A0), and its B0 missed port skew by 0.9 ps with
+       the clock tree frozen.
+     - ``pe_signoff_9``: +0.6 ps at 1.000 ns after 11 swaps, the port
+       group from 50.9 to 18.8 ps, SIGNOFF PASS at A0 and B0

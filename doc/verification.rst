@@ -483,8 +483,23 @@ before the tests below were added, and now catches 29 of 30 and 20 of 20.
    * - Beat counts of one header buffer while another is parsed
      - ``START`` at the probe with offset 31, back to back
 
-One survivor is left in the partition's draw, and no test has been found that
-shows it at the ports:
+On the RTL of ``0549588`` the partition's draw (``pe_signoff_9``) catches
+28 of 30 and 18 of 20 in control logic, with 100% of its lines and 99.2% of
+its branches. Four survivors are left, and no test has been found that
+shows them at the ports:
+
+- ``extract_keep`` stuck at 1 at a container's clock gate (two draws, one
+  in each container set) lets a transition that is made again write its
+  containers. A commit is now made only while the engine has no pass in
+  flight, so every attempt of a transition reads the same rows and writes
+  the same values, and a byte still loading is not valid and is not
+  written. The change guards the containers should rows ever change
+  within a pass, which no port access can cause.
+- ``cfg_valid`` stuck at 1 as the load condition of the engine's request
+  fields makes them follow the ``cfg_*`` pins in every cycle. The top
+  holds those pins from the request until its next one, which starts only
+  after the response, so the fields hold all the same while a commit
+  waits.
 
 - ``load`` stuck at 0 in the engine's response makes a ``LOAD`` answer in
   the cycle of its table read as well as in the cycle after, when the
@@ -504,7 +519,8 @@ netlists at once. We therefore also time the block flat, from both levels'
 final netlists and SPEFs. ``scripts/flat_timing.tcl`` runs in OpenSTA, one
 session for each corner and mode, and ``make flat-timing`` runs the slow and
 fast corners in ``func`` and ``shift`` at ``PKT_PERIOD_PS=1041.6``
-(``FLAT_PERIOD_PS=1000`` for B0). Each session reads:
+and ``make flat-timing-b0`` the same at 1.000 ns on both levels' B0 netlists and
+SPEFs. Each session reads:
 
 - the ASAP7 cell Liberty of its corner, and the register file and SRAM
   Liberty, which is typical only and the same file at every corner;

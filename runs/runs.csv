@@ -44,3 +44,5 @@ top_rebuild_5,mpp_top,signed off in parts,-0.0800,-1.317,-0.0093,0,1 (sign-off r
 top_rebuild_6,mpp_top,signed off in parts,0.0034,0.0,-0.0104,0,1 (sign-off routing),10552,RTL 79da68a + flow 2d3eb0a + 462eb12 from synthesis on 12 then 14 threads: global route -8.2 ps; routed -39.1 ps and ECO -9.9 ps at SS (1.000 ns); routing round 280 changes (73 slew resizes and 24 slew splits) on its third apply attempt; sign-off at 1.0416 ns setup +3.4 ps hold -10.4 ps FF (57 endpoints); 21 slew pins; IR 1.14%; rtl lvs levels pass; 1 M6 short
 pe_signoff_8,parse_engine,rebuilt from synthesis and signoff,0.0289,0.0,0.0035,0,pass (3 of 3 judged),5147,flow e9148d7 on 14 threads on a new machine; the figures of pe_signoff_7; SIGNOFF PASS parse_engine: 28 passed (record compared); B0 again: the same 10 swaps, SIGNOFF PASS parse_engine_b0: 30 passed (setup +0.7 ps at 1.000 ns)
 top_rebuild_7,mpp_top,signed off in parts,0.0129,0.0,-0.0044,0,0 (sign-off routing),10550,RTL 79da68a + flow e9148d7 (M6 obstruction over the partitions; full reroute keeps clock wires; split chains) from synthesis on 12 then 14 threads on a new machine: global route -4.9 ps; routed -14.5 ps and ECO +0.1 ps at SS (1.000 ns); routing round 243 changes routed on its first apply attempt; sign-off at 1.0416 ns setup +12.9 ps hold -4.4 ps FF (9 endpoints); 18 slew pins; port skew 69.7 ps on 5; IR 1.14%; routing drc lvs rtl levels pass
+pe_signoff_9,parse_engine,rebuilt from synthesis and signoff,0.0341,0.0,0.0049,0,pass (3 of 3 judged),5156,RTL 0549588 (commits wait for the passes; extraction only in the attempt kept) on 12 threads: routed -41.6 ps at SS at 1.000 ns; A0 ECO now with setup swaps (11; +0.6 ps); routing round now with the port-skew step (1 leaf driver; 50.9 to 18.8 ps); SIGNOFF PASS parse_engine: 27 passed (recorded); B0 with the clock tree frozen: 2 swaps; SIGNOFF PASS parse_engine_b0: 29 passed (setup +0.03 ps at 1.000 ns; recorded)
+top_rebuild_8,mpp_top,clock tree (global route stopped),-0.1824,-11.5147,0.0083,0,not routed,,RTL 0549588 on 12 threads: after the tree -197.0 ps on the partition's first views and -182.4 ps on its signed-off views at 1.000 ns (u_crypto/check_tag to u_ring/release_tag; 965 ps of logic and 203 ps of clock between the ends); global route's repair started at -155.7 ps on 204 endpoints in the first start

@@ -24,87 +24,75 @@ M8 supply straps cover most of the picture, so it is not shown here.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on the build of commit
-`e9148d7` (flow) with the RTL of `928e96d` (partition) and `79da68a`
-(top). The machine was new, so `make` rebuilt both levels from synthesis:
-the partition (`pe_signoff_8`, `runs/pe_signoff_8.rst`) signed off again
-with the figures of `pe_signoff_7` at A0 and `pe_b0_3` at B0, and the top
-(`top_rebuild_7`, `runs/top_rebuild_7.rst`) was signed off in parts with
-the configuration and pending rows of this commit. Timing rests on the
+Figures come from the runs named in `runs/`. The RTL changed at `0549588`
+(four faults found at the ports mended, `doc/design_review.rst`, Changes
+since the reviews), and the machine was new, so `make` rebuilt both levels
+from synthesis. The partition on the new RTL (`pe_signoff_9`,
+`runs/pe_signoff_9.rst`) is signed off again at A0 and B0 (SIGNOFF PASS, 27 checks at A0 and 29 at B0).
+The top on the new RTL (`top_rebuild_8`, `runs/top_rebuild_8.rst`) lost
+its setup at the clock tree and was stopped at its global route, so every
+top figure below still comes from `top_rebuild_7`, the top on the RTL
+before `0549588` (flow `e9148d7`), signed off in parts. Timing rests on the
 kit's typical-only SRAM and register file views (with a 10% derate), so
 every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +28.9 ps, hold +3.5 ps (SIGNOFF PASS, 28 checks). Top, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS (met, every setup item passes); hold +6.7 ps at SS, +2.7 ps at TT, -4.4 ps at FF on 9 endpoints (open). Flat across the hierarchy (own check): setup +5.6 ps at SS, hold +8.6 ps at SS and -6.2 ps at FF into a partition input | `pe_signoff_8`, `top_rebuild_7` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns after 10 threshold-voltage swaps on the A0 database: setup +0.7 ps, hold +3.5 ps (SIGNOFF PASS, 30 checks); top: its A0 flow repairs at 1.000 ns and its ECO ended at setup +0.1 ps at SS there; the top's B0 stage (`make b0-mpp_top`) is not run | `pe_signoff_8`, `top_rebuild_7` |
-| throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_8`, `top_rebuild_7`) |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -182.4 ps after the tree and -155.7 ps at the start of the global route's repair, at 1.000 ns (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_8`, `top_rebuild_7` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition on the new RTL signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 29 checks); the top's B0 stage (`make b0-mpp_top`) is not run | `pe_signoff_9` |
+| throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
-| SLVT cells | at most 32% per level | partition 18.4%, top 21.4% (final databases) | `make vt-share-final` (`pe_signoff_8`, `top_rebuild_7`) |
-| partition utilization | 46% | 47.5% routed, without fillers | `make check-floorplan-final-parse_engine` (`pe_signoff_8`) |
+| SLVT cells | at most 32% per level | partition 21.4% (A0 and B0 final databases); top 21.4% (`top_rebuild_7`) | `make vt-share-final`, `make vt-share-b0` |
+| partition utilization | 46% | 47.5% routed, without fillers | `make check-floorplan-final-parse_engine` (`pe_signoff_9`) |
 | outline | rectangle 1.3:1 | 449.66 x 345.87 um (1.300:1) | `top_place_2`, `make check-floorplan-final-mpp_top` (`top_rebuild_7`) |
 | channels | at most 12 um | 11.72 um (column), 11.88 um (row) | `top_place_2` |
 | M7 reservation | a third of the tracks | 2,342 of 7,026 tracks (33.3%); no signal or clock wire on a reserved track in the routed top | `make check-floorplan-final-mpp_top` (`top_rebuild_7`) |
 | band cut through the context-store row (DR-14) | under 70% of the tracks | 23.4% of usable M2, M4 and M6 tracks | `top_band_cut_1` |
-| cells | about 27,000 per partition, 16,000 at the top | 29,595 per partition; sign-off's size check counts 49,302 at the top against its 48,000 (open) | `doc/plan.rst`, Sizes; `top_rebuild_7` |
+| cells | about 27,000 per partition, 16,000 at the top | 29,904 per partition (new RTL); sign-off's size check counted 49,302 at the top against its 48,000 (old RTL, open) | `doc/plan.rst`, Sizes; `pe_signoff_9`; `top_rebuild_7` |
 | SRAM macros | 21 | 21 (3 per partition, 9 at the top) | |
-| static IR drop | 1.5% per level | partition 0.62%; top 1.14% on VDD and 1.07% on VSS | `pe_signoff_8`, `top_rebuild_7` |
-| routing | no violation | partition and top: no marker, no open, no short | `pe_signoff_8`, `top_rebuild_7` |
-| scan | full scan, 20 chains | 20 chains at the top through the four partitions, 35,484 flops shift in the final netlist (`SCAN SHIFT PASS`) | `make scan-shift-final-mpp_top` (`top_rebuild_7`) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines and 99.0% of branches; the top's draw 30 of 30 and 18 of 20, the partition's 29 of 30 and 20 of 20 | `doc/verification.rst`, `top_eco_2`; coverage in CI |
+| static IR drop | 1.5% per level | partition 0.62% on VDD and 0.65% on VSS; top 1.14% on VDD and 1.07% on VSS (old RTL) | `pe_signoff_9`, `top_rebuild_7` |
+| routing | no violation | partition: no marker, no open, no short; top (old RTL) the same | `pe_signoff_9`, `top_rebuild_7` |
+| scan | full scan, 20 chains | partition: 4 chains, 5,326 flops shift in the final netlist; top (old RTL): 20 chains through the four partitions, 35,484 flops | `make scan-shift-final-parse_engine` (`pe_signoff_9`), `make scan-shift-final-mpp_top` (`top_rebuild_7`) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition on the new RTL: 100% of lines and 99.2% of branches, 28 of 30 and 18 of 20 mutants caught (the four survivors in `doc/verification.rst`); the top's draw on the old RTL 30 of 30 and 18 of 20 | `pe_signoff_9`; coverage in CI |
 
-What is open at the top (`top_rebuild_7`): hold at FF on 9 scan endpoints
-of the egress queue (-4.4 ps), 18 pins over the 320 ps slew limit (worst
-714 ps), port skew on 5 registers (69.7 ps against 52.1), one clock pin's
-slew at TT (70.8 ps against 60), the size estimate, and the top's B0
-stage. The top is not signed off. The earlier top runs are in `runs/`
-(`top_rebuild_2` to `top_rebuild_6`), each with what it found.
+The top is not signed off. On the new RTL it stops at its clock tree's
+setup (below); on the old RTL (`top_rebuild_7`) it was open on hold at FF,
+18 slew pins, port skew on 5 registers, one clock pin's slew and the size
+estimate. The earlier top runs are in `runs/` (`top_rebuild_2` to
+`top_rebuild_7`), each with what it found.
 
 ## Status
 
-RTL freeze: declared at commit `fafa3c8` (top) and `928e96d` (partition).
-From here an RTL change needs a reason from a report, a review or a
-failing test, and the bench's coverage runs in CI. The measured outline:
+RTL freeze: declared at commit `fafa3c8` (top) and `928e96d` (partition),
+and broken once at `0549588` for four faults that bench cases at the
+ports showed (each case fails on the RTL of `88d9503` and passes on
+`0549588`): a commit is made only when its engine has no pass in flight,
+the extractors write only in an attempt that is not made again, the top
+holds a partition's `enable` high while its header buffer holds a packet,
+and ingress counts a first beat held in its input register as a context
+in use. From here an RTL change needs a reason from a report, a review or
+a failing test, and the bench's coverage runs in CI. The measured outline:
 die 449.66 x 345.87 um (1.300:1); each partition 217.674 x 88.290 um,
 derived at 46% utilization (47.5% routed, without fillers); channels
 11.72 um (column) and 11.88 um (row).
 
-The partition `parse_engine` is signed off at A0 and B0. On this
-commit's build (`pe_signoff_8`, rebuilt from synthesis by `make` on a new
-machine in about an hour on 14 threads): SIGNOFF PASS at A0 (28 checks;
-setup +28.9 ps, hold +3.5 ps at 1.0416 ns) and SIGNOFF PASS at B0 (30
-checks; setup +0.7 ps at 1.000 ns after the same 10 flavour swaps), the
-figures of `pe_signoff_5` to `pe_signoff_7` and `pe_b0_1` to `pe_b0_3`.
+The partition `parse_engine` is signed off at A0 and B0 on the new RTL
+(`pe_signoff_9`, rebuilt from synthesis by `make` on 12 threads). Its A0
+ECO now runs the setup swaps (the first route read -41.6 ps at 1.000 ns,
+0.0 ps at 1.0416 ns, and 11 swaps took it to +0.6 ps at 1.000 ns), and
+its routing round the port-skew step (one port register group at 50.9 ps
+against B0's 50 ps, which the B0 ECO may not mend with its clock tree
+frozen). At A0: SIGNOFF PASS, 27 checks, setup +34.1 ps and hold +4.9 ps at 1.0416 ns. At B0: SIGNOFF PASS, 29 checks, setup +0.03 ps at 1.000 ns after 2 flavour swaps with the clock tree frozen. Both runs renewed `runs/signoff.csv` (`--record`).
 
-The top `mpp_top` is not signed off. Its newest build (`top_rebuild_7`,
-`runs/top_rebuild_7.rst`) was rebuilt from synthesis by `make` and signed
-off in parts (`--only`, so each part's verdict reads PARTIAL), at
-1.0416 ns with the pending rows of this commit:
-
-- passed: design, bench, goals, structure, equiv, crossings, rtl,
-  gatesim, lvs, drc (315 of the die's 1,575 windows, as the check draws them), levels (on `pe_signoff_8`), placement, grid,
-  power, macros, ir (1.14% on VDD, 1.07% on VSS), sdc, corners,
-  parasitics, constrained, exceptions, and every setup item (+12.9 ps at
-  SS);
-- routing: no marker, no open and no short; the check failed only on
-  its pending row, which had nothing left under it and is removed at this
-  commit;
-- open, each on the pending list with its figure: slack (hold -4.4 ps at
-  FF on 9 endpoints), electrical (18 slew pins, worst 714 ps), clocks
-  (port skew 69.7 ps on 5 registers; one clock pin at 70.8 ps at TT), and
-  size (49,302 cells against 48,000);
-- not run on this build: lock (run by CI), coverage and mutants (the RTL
-  is unchanged since they passed, and coverage runs in CI), frozen, faults
-  and record (which need a whole run), and the top's B0 stage.
-
-Own checks on the same databases: floorplan and M7 reservation 0 failed
-(33.3%), SLVT 21.4% (top) and 18.4% (partition), scan shift through all 20 chains (35,484 flops), the scan data
-paths' proof passed, resume latency 3 cycles (limit 5), flat timing at
-1.0416 ns setup +5.6 ps at SS and hold -6.2 ps at FF (an input of
-`u_pe0`, which the views read better). The failing cases of the own
-checks (`scan-shift-bad`, `check-floorplan-final-bad-utilization`,
-`vt-share-bad`, `scan-data-paths-cases`, `check-views-bad`,
-`latency-bad`) each failed their bad input on this build.
+The top `mpp_top` is not signed off, and has no sign-off run on the new
+RTL. Its rebuild (`top_rebuild_8`) ended the clock-tree stage at -182.4 ps
+at 1.000 ns (-197.0 ps in a first start on the partition's earlier
+views), on paths from `u_crypto/check_tag` through the tag check, the
+resume decision and the store's forwarding into `u_ring/release_tag` and
+`u_store/g_forward[*].select`: 965 ps of logic at SS, launched from a
+clock-gate copy 203 ps later than the free capture register. The same
+paths have led the top's misses after the tree since `top_cts_2`, and the
+figure has ranged from -10.9 to -150.3 ps between builds.
 
 Closed:
 
@@ -112,48 +100,50 @@ Closed:
   table (`doc/design_review.rst`), and the two Murphi models of the
   context protocol (`make model`).
 - The RTL of both levels at full size; the self-checking bench and its
-  reference model: all sixteen runs pass on the RTL and on both levels'
-  final netlists (gatesim), 480 Mpps with and without a resume for every
-  packet; coverage 99.8% of lines and 99.0% of branches, in CI.
+  reference model: all sixteen items pass on the RTL of this commit,
+  including the four cases above, 480 Mpps with and without a resume for
+  every packet; coverage in CI.
 - Constraints for `func` and `shift` at both levels, with the top's
   clock-domain crossings and unread AHB attributes listed with their
-  reasons (structure and crossings pass).
+  reasons.
 - The flow from synthesis to GDS and views at both levels, with the timing
   ECO on the routed database, its hold routing round (delay cells for
   hold, clock delay cells and faster drivers for port skew, slew resizes
-  and splits at the top) and the B0 ECO. Stages depend on content stamps
-  of their inputs, so a checkout laid anew redoes only what changed.
-- The partition's sign-off at A0 and B0, and its views timed on their
-  SPEF, one corner a session.
-- At the top: setup at A0, IR drop, routing (no marker since the M6
-  obstruction over the partitions), LVS, rtl and levels (`top_rebuild_7`).
+  and splits at the top), and the B0 ECO with the clock tree frozen
+  (`ECO_CLOCK_FROZEN=1`: no clock slew, clock root or hold-at-the-clocks
+  step, no clock gate in the setup swaps, and a stop on any swap of a
+  clock tree cell). Stages depend on content stamps of their inputs, so a
+  checkout laid anew redoes only what changed.
+- `make signoff` also runs flat timing at 1.000 ns on both levels' B0
+  netlists and SPEFs (`make flat-timing-b0`, with the top's B0 views,
+  `make views-mpp_top-b0`) and the SLVT share on both B0 final databases
+  (`make vt-share-b0`).
+- The partition's sign-off at A0 and B0 on the new RTL, and its views
+  timed on their SPEF, one corner a session.
 
 Open:
 
-- Hold at the top: -4.4 ps at FF on 9 scan endpoints of the egress queue.
-  The routing round reads hold on the first route's wires; its apply
-  reroutes the nets that it touched, and nothing reads those wires
-  before sign-off.
-- Slew at the top: 18 pins, on nets that the round's apply rerouted (a
-  resized driver's net read 280 ps in the decision and 590 ps after),
-  and the inputs of four of the round's own hold cells.
-- Port skew: 5 registers in two early groups, which the round left
-  because every delay cell that fixed them lowered setup at SS below zero
-  at 1.000 ns (B0's clock); at 1.0416 ns the top has 12.9 ps to spare.
-- Clock slew: `u_egress/u_queue/out_valid` (70.8 ps at TT), far from the
-  rest of its leaf, behind a leaf buffer already two steps faster; the
-  wire holds it.
-- The top's B0 (`make b0-mpp_top`, written, not run) and a whole sign-off
-  run of the top.
-- Size: 49,302 cells against sign-off's 48,000; the locked planned cell
-  counts are twice the specification's estimates, listed in
-  `signoff/pending`.
+- The top's setup after its clock tree on the new RTL (above). The
+  paths' logic is close to a whole period at SS, so the next step is in
+  the RTL of the tag check and its consumers (a registered resume
+  decision) or in the tree (the capture leaves of `u_ring` and
+  `u_store`'s forwarding later), read on the tree's database before
+  routing.
+- The top's routing round as changed for `top_rebuild_7`'s misses is
+  written and not run: a second round on the first one's routed wires
+  (`build/mpp_top/eco_route2.odb`), a clone of a clock driver of BUFx10
+  or larger for the half of its sinks with the worst slew pin, and
+  port-skew clock changes allowed to take setup at 1.000 ns to -20 ps.
+- The top's B0 (`make b0-mpp_top`) and flat timing at B0
+  (`make flat-timing-b0`), both written and not run, and a whole sign-off
+  run of the top at A0 and B0.
+- Size: 49,302 cells against sign-off's 48,000 (old RTL); the locked
+  planned cell counts are twice the specification's estimates, listed in
+  `signoff/pending`, as is the register file's locked macro power.
 
-Next: a second decision pass of the routing round on its own applied
-wires (resizes in place and delay cells, with no full reroute), a clone
-of the leaf buffer beside `out_valid`, the port-skew cells weighed at
-1.0416 ns with the B0 ECO left to recover setup at 1.000 ns, then the
-top's B0 and one whole sign-off run.
+Next: the top's setup after its tree (the tag check's paths, read on the
+tree's database), then the top's route with the two routing rounds, its
+B0, flat timing at A0 and B0, and one whole sign-off run of both levels.
 
 ## Use
 
@@ -171,9 +161,9 @@ Verilator, Icarus Verilog, rumur (Debian) for `make model`, and the
 | `make place-parse_engine`, `make place-mpp_top` | the flow through placement, databases under `build/LEVEL/` |
 | `make gds-parse_engine views-parse_engine`, `make gds-mpp_top views-mpp_top` | the flow to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, SDC, netlist) |
 | `make b0-parse_engine`, `make signoff-parse_engine-b0` | the B0 timing ECO on a copy of the signed-off partition, its GDS, and its sign-off at 1.000 ns |
-| `make b0-mpp_top`, `make signoff-mpp_top-b0` | the same for the top, on a copy of its A0 final database, with the partition's B0 views and GDS (not run yet) |
+| `make b0-mpp_top`, `make views-mpp_top-b0`, `make signoff-mpp_top-b0` | the same for the top, on a copy of its A0 final database, with the partition's B0 views and GDS (not run yet) |
 | `make signoff` | both levels to GDS and the B0 ECOs, `signoff run` at the partition (A0 and B0) and then at the top (A0 and B0), and every own check with its failing case (hours) |
-| `make flat-timing`, `make latency`, `make check-floorplan-final-LEVEL`, `make scan-data-paths`, `make check-views-bad` | own checks on the routed databases, and the views session's failing case |
+| `make flat-timing`, `make flat-timing-b0`, `make vt-share-final`, `make vt-share-b0`, `make latency`, `make check-floorplan-final-LEVEL`, `make scan-data-paths`, `make check-views-bad` | own checks on the routed databases, and the views session's failing case |
 | `make xcheck` | four-state reset simulation in Icarus |
 
 Documents: `doc/plan.rst` (the design plan), `doc/interface.rst` (ports,
