@@ -137,6 +137,11 @@ Open:
 - The top's B0 (`make b0-mpp_top`) and flat timing at B0
   (`make flat-timing-b0`), both written and not run, and a whole sign-off
   run of the top at A0 and B0.
+- The SLVT share straight from synthesis: 32.5% of the partition's cells
+  on the new RTL, over the 32% cap, which the flow's timing repair brings
+  to 23.7% at placement and 21.4% at the final databases. CI's placement
+  runs no timing repair, so CI now prints its share without judging it;
+  the cap is judged on the A0 and B0 final databases in `make signoff`.
 - Size: 49,302 cells against sign-off's 48,000 (old RTL); the locked
   planned cell counts are twice the specification's estimates, listed in
   `signoff/pending`, as is the register file's locked macro power.
