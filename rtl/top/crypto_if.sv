@@ -136,7 +136,8 @@ module crypto_if (
   // The register loads in every cycle with crypto_rsp_tready high: ready is
   // high only when the register is empty or its beat moves on in that cycle,
   // and without tvalid the beat loaded is not valid. The gate's enable is
-  // then a register, where tvalid arrives late from its port.
+  // then a register, where tvalid arrives late from its port. The gate
+  // clocks the data and keep bits.
   clock_gate u_beat_gate (
     .clk       (clk),
     .enable    (crypto_rsp_tready),
@@ -145,12 +146,21 @@ module crypto_if (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data  <= crypto_rsp_tdata;
-    beat_keep  <= crypto_rsp_tkeep;
-    beat_last  <= crypto_rsp_tlast;
-    beat_tid   <= crypto_rsp_tid;
-    beat_tuser <= crypto_rsp_tuser;
-    beat_kind  <= expected_kind;
+    beat_data <= crypto_rsp_tdata;
+    beat_keep <= crypto_rsp_tkeep;
+  end
+
+  // The tag, the sideband and the beat's kind load under the same condition on the free clock, since
+  // the tag check starts from them: behind a copy of the gate they would launch it one gate delay
+  // after the free registers that capture its outcome (the ring's release pointer, the store's
+  // forwarding selects).
+  always_ff @(posedge clk) begin
+    if (crypto_rsp_tready) begin
+      beat_last  <= crypto_rsp_tlast;
+      beat_tid   <= crypto_rsp_tid;
+      beat_tuser <= crypto_rsp_tuser;
+      beat_kind  <= expected_kind;
+    end
   end
 
   // TAG CHECK

@@ -48,6 +48,9 @@ module ctx_ring #(
 
   context_state_t state [128];
   logic [7:0]     head_tag;
+  // The release pointer's successor is kept in a register of its own, release_tag + 1 at all times,
+  // so that the grant, which comes late through the tag check and the read arbiter, only selects.
+  logic [7:0]     release_tag_next;
   logic [7:0]     release_ahead;
   logic           check_lap;
   context_state_t check_state;
@@ -62,9 +65,10 @@ module ctx_ring #(
   // POINTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_tag    <= '0;
-      head_tag    <= '0;
-      release_tag <= '0;
+      tail_tag         <= '0;
+      head_tag         <= '0;
+      release_tag      <= '0;
+      release_tag_next <= 8'd1;
     end else begin
       if (allocate) begin
         tail_tag <= tail_tag + 8'd1;
@@ -73,7 +77,8 @@ module ctx_ring #(
         head_tag <= head_tag + 8'd1;
       end
       if (release_grant || direct_take) begin
-        release_tag <= release_tag + 8'd1;
+        release_tag      <= release_tag_next;
+        release_tag_next <= release_tag_next + 8'd1;
       end
     end
   end

@@ -69,6 +69,9 @@ module ctx_store #(
   logic [575:0]        source_context [SOURCES-1];   // saves only
   logic [SOURCES-1:0]  high_hit;
   logic [SOURCES-1:0]  low_hit;
+  logic [SOURCES-1:0]  fetch_hit;
+  logic [SOURCES-1:0]  merge_hit;
+  logic [SOURCES-1:0]  release_hit;
   logic [575:0]        writeback_copy;
   logic                writeback_clk;
   logic [575:0]        macro_context;
@@ -196,12 +199,20 @@ module ctx_store #(
   assign source_valid[SOURCES-1]   = writeback_valid;
   assign source_index[SOURCES-1]   = writeback_index;
 
+  // The hits are compared for each index that a read may take, and the read arbiter's choice selects
+  // among them last, so that the state fetch's request (the tag check's outcome) and the release grant
+  // behind it meet only the final gates of the selects' inputs. This equals comparing the chosen
+  // index: high_hit = high_read && valid && index == high_index, and the same for low_hit.
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      high_hit[source] = high_read && source_valid[source] && source_index[source] == high_index;
-      low_hit[source]  = low_read && source_valid[source] && source_index[source] == low_index;
+      fetch_hit[source]   = source_valid[source] && source_index[source] == fetch_index;
+      merge_hit[source]   = source_valid[source] && source_index[source] == merge_index;
+      release_hit[source] = release_valid && source_valid[source] && source_index[source] == release_index;
     end
   end
+
+  assign high_hit = fetch_valid ? fetch_hit : (merge_valid ? '0 : release_hit);
+  assign low_hit  = merge_valid ? merge_hit : (fetch_valid ? '0 : release_hit);
 
   clock_gate u_writeback_gate (
     .clk       (clk),
