@@ -482,6 +482,9 @@ before the tests below were added, and now catches 29 of 30 and 20 of 20.
      - Next headers one bit off each dispatched value (``esp``)
    * - Beat counts of one header buffer while another is parsed
      - ``START`` at the probe with offset 31, back to back
+   * - Each staging word keeps its own value while the others are written
+     - Every staging word of every engine written from the highest down,
+       then all read back (``table_update``, ``staging_sweep``)
 
 On the RTL of ``0549588`` the partition's draw (``pe_signoff_9``) catches
 28 of 30 and 18 of 20 in control logic, with 100% of its lines and 99.2% of
@@ -509,6 +512,30 @@ shows them at the ports:
   through the handshake, so the only effect at the ports is a ``LOAD`` that
   may end one ``ahb_clk`` cycle sooner. The specification does not fix the
   number of wait states, so no check can rest on it.
+
+On the RTL of ``1fbfea1`` (the tag check on the free clock; behaviour
+unchanged) the top's draw (``signoff run --only lock,design,coverage,mutants``,
+3 jobs, before the staging test below) reaches 99.8% of lines and 99.1% of
+branches and catches 29 of 30 drawn mutants and 16 of 20 in control logic.
+Its survivors:
+
+- ``high_read`` and ``low_read`` stuck at 1, as above.
+- The extract table's ``ce_in`` stuck at 1 (``u_pe1``), as above.
+- ``cfg_valid`` inverted as the load condition of the engine's request
+  fields (``u_pe3``), which then load in every cycle without a request.
+  ``cfg_access`` sets ``cfg_wdata``, ``cfg_addr`` and ``cfg_write`` when an
+  access starts, at least two cycles before its ``cfg_valid`` pulse, and
+  holds them until the next access starts, so the fields hold the same
+  values at every request. No test at the ports can show it.
+- ``load_capture`` stuck at 1 in the enable of staging word 15's clock gate
+  (``u_pe0``), which makes the word take every later write's value (or a
+  read's). The bench wrote each engine's staging words in order, word 15
+  last, and read them back only after a ``LOAD``. ``table_update`` now
+  writes every staging word of every engine from the highest down and reads
+  them all back (``staging_sweep``). On a copy of the RTL with that mutant
+  it fails (``staging word after writes to the others at 8003c reads
+  00000000, expected 000f5a33``); on the RTL it passes (bench 16 of 16).
+  The command's draw has not been run again with the new test.
 
 Flat timing
 -----------

@@ -1172,6 +1172,27 @@ module mpp_tb;
                       "START after an address phase with hready low");
   endtask
 
+  // STAGING WORDS
+  // Every staging word of every engine holds its own value: each engine's words are written from the
+  // highest down, so that a word that took a later write's value (or a read's) reads wrong, and all
+  // are read back after every engine has been written.
+  task automatic staging_sweep();
+    bit [31:0] value;
+    for (int engine = 0; engine < 4; engine++)
+      for (int word = 15; word >= 0; word--) begin
+        if (word == 6 || word == 7) continue;
+        value = {8'(engine), 8'(word), 16'h5A3C ^ 16'(engine * 16 + word)};
+        u_ahb.write(engine_word(engine, word), value);
+        staged[engine][word] = value;
+        staged_known[engine][word] = 1'b1;
+      end
+    for (int engine = 0; engine < 4; engine++)
+      for (int word = 0; word < 16; word++) begin
+        if (word == 6 || word == 7) continue;
+        u_ahb.expect_read(engine_word(engine, word), staged[engine][word], "staging word after writes to the others");
+      end
+  endtask
+
   // TABLE UPDATE
   task automatic run_table_update();
     tables     updated = build_updated();
@@ -1179,6 +1200,7 @@ module mpp_tb;
 
     u_ahb.busy_idle = 1'b1;
     register_checks();
+    staging_sweep();
     for (int i = 0; i < 2500; i++) begin
       case (make.random.below(6))
         0, 1:    send(make.vlan_packet(make.random.chance(50), 96));
