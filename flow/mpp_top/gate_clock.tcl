@@ -18,3 +18,12 @@ foreach pair $placeholders {
     dict incr leaf_nets [$leaf getName]
 }
 puts "clock gates at the leaves: [llength $placeholders] copies on [dict size $leaf_nets] leaf nets"
+
+# ENABLE NETS
+# Each gate's enable net now drives all of the gate's copies: up to 54 clock-gate enables behind one
+# cell, with 994 ps of slew at the slow corner (u_egress/u_queue write_pointer into the entry gates), and
+# nothing repaired them before the global route, whose repair then rerouted after every buffer it put
+# in (top_rebuild_9: its electrical repair had not ended after 45 minutes, on a route with 18 overflows
+# left). Repaired here on the placement's wires, the tree stage ended at -22.3 ps against -63.1 ps.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
