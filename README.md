@@ -29,16 +29,20 @@ Figures come from the runs named in `runs/`. The RTL changed at `0549588`
 since the reviews), and the machine was new, so `make` rebuilt both levels
 from synthesis. The partition on the new RTL (`pe_signoff_9`,
 `runs/pe_signoff_9.rst`) is signed off again at A0 and B0 (SIGNOFF PASS, 27 checks at A0 and 29 at B0).
-The top on the new RTL (`top_rebuild_8`, `runs/top_rebuild_8.rst`) lost
-its setup at the clock tree and was stopped at its global route, so every
-top figure below still comes from `top_rebuild_7`, the top on the RTL
-before `0549588` (flow `e9148d7`), signed off in parts. Timing rests on the
+The top on the new RTL lost its setup at the clock tree in `top_rebuild_8`
+(`runs/top_rebuild_8.rst`, -182.4 ps at 1.000 ns). `top_rebuild_9`
+(`runs/top_rebuild_9.rst`) starts the tag check from the free clock (RTL
+`1fbfea1`, behaviour unchanged) and repairs the clock-gate copies' enable
+nets in the tree stage (`2526315`): its tree ends at -22.2 ps, but its global
+route leaves 17 overflows and its repair did not end in the session, so
+every top figure below from the route on still comes from `top_rebuild_7`,
+the top on the RTL before `0549588` (flow `e9148d7`), signed off in parts. Timing rests on the
 kit's typical-only SRAM and register file views (with a 10% derate), so
 every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -182.4 ps after the tree and -155.7 ps at the start of the global route's repair, at 1.000 ns (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_8`, `top_rebuild_7` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -22.2 ps after the tree at 1.000 ns (tns -79.7 ps; -182.4 ps in `top_rebuild_8`); its global route not ended (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_9`, `top_rebuild_7` |
 | packet clock, B0 | 1.0 GHz by timing ECO | partition on the new RTL signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 29 checks); the top's B0 stage (`make b0-mpp_top`) is not run | `pe_signoff_9` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
@@ -53,7 +57,7 @@ every slack is an estimate.
 | static IR drop | 1.5% per level | partition 0.62% on VDD and 0.65% on VSS; top 1.14% on VDD and 1.07% on VSS (old RTL) | `pe_signoff_9`, `top_rebuild_7` |
 | routing | no violation | partition: no marker, no open, no short; top (old RTL) the same | `pe_signoff_9`, `top_rebuild_7` |
 | scan | full scan, 20 chains | partition: 4 chains, 5,326 flops shift in the final netlist; top (old RTL): 20 chains through the four partitions, 35,484 flops | `make scan-shift-final-parse_engine` (`pe_signoff_9`), `make scan-shift-final-mpp_top` (`top_rebuild_7`) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition on the new RTL: 100% of lines and 99.2% of branches, 28 of 30 and 18 of 20 mutants caught (the four survivors in `doc/verification.rst`); the top's draw on the old RTL 30 of 30 and 18 of 20 | `pe_signoff_9`; coverage in CI |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition on the new RTL: 100% of lines and 99.2% of branches, 28 of 30 and 18 of 20 mutants caught (the four survivors in `doc/verification.rst`); the top's draw on the RTL of `1fbfea1` with the staging test: 29 of 30 and 17 of 20, with 99.8% of lines and 99.1% of branches (survivors in `doc/verification.rst`) | `pe_signoff_9`; `top_rebuild_9`; coverage in CI |
 
 The top is not signed off. On the new RTL it stops at its clock tree's
 setup (below); on the old RTL (`top_rebuild_7`) it was open on hold at FF,
@@ -71,7 +75,9 @@ the extractors write only in an attempt that is not made again, the top
 holds a partition's `enable` high while its header buffer holds a packet,
 and ingress counts a first beat held in its input register as a context
 in use. From here an RTL change needs a reason from a report, a review or
-a failing test, and the bench's coverage runs in CI. The measured outline:
+a failing test, and the bench's coverage runs in CI. The one since,
+`1fbfea1` (top only, behaviour unchanged), has its reason in
+`top_rebuild_8`'s timing report. The measured outline:
 die 449.66 x 345.87 um (1.300:1); each partition 217.674 x 88.290 um,
 derived at 46% utilization (47.5% routed, without fillers); channels
 11.72 um (column) and 11.88 um (row).
@@ -85,14 +91,19 @@ against B0's 50 ps, which the B0 ECO may not mend with its clock tree
 frozen). At A0: SIGNOFF PASS, 27 checks, setup +34.1 ps and hold +4.9 ps at 1.0416 ns. At B0: SIGNOFF PASS, 29 checks, setup +0.03 ps at 1.000 ns after 2 flavour swaps with the clock tree frozen. Both runs renewed `runs/signoff.csv` (`--record`).
 
 The top `mpp_top` is not signed off, and has no sign-off run on the new
-RTL. Its rebuild (`top_rebuild_8`) ended the clock-tree stage at -182.4 ps
-at 1.000 ns (-197.0 ps in a first start on the partition's earlier
-views), on paths from `u_crypto/check_tag` through the tag check, the
-resume decision and the store's forwarding into `u_ring/release_tag` and
-`u_store/g_forward[*].select`: 965 ps of logic at SS, launched from a
-clock-gate copy 203 ps later than the free capture register. The same
-paths have led the top's misses after the tree since `top_cts_2`, and the
-figure has ranged from -10.9 to -150.3 ps between builds.
+RTL. `top_rebuild_8` ended the clock-tree stage at -182.4 ps at 1.000 ns,
+on paths from the return's tag, registered behind a copy of the beat
+register's clock gate 203 ps after the free capture registers, through
+the tag check into `u_ring/release_tag` and the store's forwarding
+selects. The RTL of `1fbfea1` loads the tag, sideband and beat kind on the
+free clock, lets the store's read arbiter select precomputed hits last,
+and keeps the release pointer's successor in a register; the tree stage
+now also repairs the enable nets of the clock-gate copies (`2526315`),
+which drove up to 54 copies each. `top_rebuild_9` ended the tree at
+-22.2 ps (tns -79.7 ps), with no tag-check path below zero. Its global
+route then left 17 overflows at the north mouth of the column channel,
+and with overflow left the global route's repair reroutes and recounts
+the overflow after every buffer: the stage did not end in the session.
 
 Closed:
 
@@ -123,12 +134,11 @@ Closed:
 
 Open:
 
-- The top's setup after its clock tree on the new RTL (above). The
-  paths' logic is close to a whole period at SS, so the next step is in
-  the RTL of the tag check and its consumers (a registered resume
-  decision) or in the tree (the capture leaves of `u_ring` and
-  `u_store`'s forwarding later), read on the tree's database before
-  routing.
+- The top's global route on the new RTL: 17 overflows on gcells of no
+  capacity at the north mouth of the column channel (the partitions'
+  north corners and the channel beside the M7 stripe), which
+  `top_rebuild_7` did not have; with them left, the stage's repair did not
+  end (`runs/top_rebuild_9.rst`).
 - The top's routing round as changed for `top_rebuild_7`'s misses is
   written and not run: a second round on the first one's routed wires
   (`build/mpp_top/eco_route2.odb`), a clone of a clock driver of BUFx10
@@ -146,9 +156,10 @@ Open:
   planned cell counts are twice the specification's estimates, listed in
   `signoff/pending`, as is the register file's locked macro power.
 
-Next: the top's setup after its tree (the tag check's paths, read on the
-tree's database), then the top's route with the two routing rounds, its
-B0, flat timing at A0 and B0, and one whole sign-off run of both levels.
+Next: the overflow at the channel's north mouth (the nets and pins that
+use it, read from the first route's guides), then the top's route with
+the two routing rounds, its B0, flat timing at A0 and B0, and one whole
+sign-off run of both levels.
 
 ## Use
 
