@@ -116,11 +116,21 @@ electrical repair puts in reroutes its nets and counts the overflow over the who
        (``grt::set_congestion_iterations``); still in its electrical repair 40 minutes on, the time
        going to the overflow count, which does not depend on the iterations
 
-The next step is the overflow itself, before any repair: the channel's north mouth, where the
-partitions' north-edge pins (``cfg_rdata``, ``in_state``) and the beat bus to ``u_pe3`` meet the band's
-wiring. ``top_rebuild_7`` routed the same floorplan with no overflow, so the placement near the mouth
-is the first place to read (the congestion map of ``build/mpp_top/reports/grouted_congestion.rpt``
-lists each gcell).
+A fourth start of the first route alone, from the trial tree (8 threads there, 4 here), wrote its
+guides (16 overflows, on the same gcells and on four at ``u_pe0``'s east edge at y 186.4). Of the 79
+nets with a guide in an overflowing gcell, 18 come down on M7 at x 231.4 to 232.0, over ``u_pe2``'s
+west edge and just east of the M7 stripe kept free at 228.6 to 230.6, and then need M6 to M4 to turn
+into the channel (for example ``net19836``: M7 from y 186.4 to 193.8, then M4 at x 230.9 to 232.0).
+Over a partition M6 is obstructed across its whole outline and its abstract blocks M1 to M6 from
+1.08 um inside its edge, so those turns have no capacity. The rest sit at y 198.9 to 199.5, the row
+of gcells along the partitions' north edge, where the partitions' north-edge pins
+(``cfg_rdata[64..95]``, ``in_state``) and the channel's vertical wires meet. The column channel
+carries the beat bus to ``u_pe3`` (256 data bits) and the first-pass results of ``u_pe1``; where its
+M3, M5 and M7 between 219.0 and 228.6 are full, the router spills onto M7 over ``u_pe2``.
+
+The next step is therefore the channel's vertical capacity at its north mouth, read against the
+demand there (the congestion map of the first route's guides, as above), before any repair runs:
+``top_rebuild_7`` had no overflow on the same floorplan.
 
 Not reached
 -----------
