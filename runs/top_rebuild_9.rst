@@ -125,8 +125,9 @@ Over a partition M6 is obstructed across its whole outline and its abstract bloc
 1.08 um inside its edge, so those turns have no capacity. The rest sit at y 198.9 to 199.5, the row
 of gcells along the partitions' north edge, where the partitions' north-edge pins
 (``cfg_rdata[64..95]``, ``in_state``) and the channel's vertical wires meet. The column channel
-carries the beat bus to ``u_pe3`` (256 data bits) and the first-pass results of ``u_pe1``; where its
-M3, M5 and M7 between 219.0 and 228.6 are full, the router spills onto M7 over ``u_pe2``.
+carries nets between the band and the two southern partitions (among them the beat bus to ``u_pe3``,
+``u_crypto/g_sender[1]``); where its vertical tracks between 219.0 and 228.6 are full, the router
+spills onto M7 over ``u_pe2``.
 
 The next step is therefore the channel's vertical capacity at its north mouth, read against the
 demand there (the congestion map of the first route's guides, as above), before any repair runs:
