@@ -129,9 +129,24 @@ carries nets between the band and the two southern partitions (among them the be
 ``u_crypto/g_sender[1]``); where its vertical tracks between 219.0 and 228.6 are full, the router
 spills onto M7 over ``u_pe2``.
 
-The next step is therefore the channel's vertical capacity at its north mouth, read against the
-demand there (the congestion map of the first route's guides, as above), before any repair runs:
-``top_rebuild_7`` had no overflow on the same floorplan.
+The same first route from ``top_rebuild_8``'s tree (RTL ``0549588``, the same partition views, 4
+threads) ends with no overflow::
+
+    first route only           overflow   wirelength     demand      guide length
+    top_rebuild_8's tree       0          1,284,501 um   1,965,319   1,584,095 um
+    this run's trial tree      16         1,339,386 um   2,055,092   1,667,312 um
+
+The 5% of added guide length is spread over the design, not on one net group: the placement nets
+(+46,400 um), the store's read and write data (``read_context`` +6,600, ``write_context`` +4,300,
+``macro_context`` +4,200), the crypto senders' nets (+5,900), the leaf clock nets (+5,100),
+``direct_vector`` (+4,900) and the configuration path (``u_cfg/u_cfg_access`` +4,100, ``cfg_rdata``
++2,000), against less in ``u_merge`` (-19,000) and ``u_cfg/u_cfg_access``'s placement nets (-9,700).
+This reads as a different global placement of the changed netlist rather than a new group of nets;
+where the partitions, the channel and the band meet, the added wire is enough to overflow. The
+placements themselves were not compared.
+
+The next step is therefore the placement near the channel's north mouth and the store's logic against
+its macros (the same route's guides, compared as above), before any repair runs.
 
 Not reached
 -----------
