@@ -92,7 +92,7 @@ The partition's abstract blocks M1 to M6 from 1.08 um inside its west edge up to
 those gcells keep no horizontal capacity. With the overflow left, every buffer that the stage's
 electrical repair puts in reroutes its nets and counts the overflow over the whole grid again
 (stack samples: ``updateDirtyRoutes`` and ``FastRouteCore::getOverflow3D`` under
-``RepairDesign::repairNetWire``). The stage ran three times:
+``RepairDesign::repairNetWire``). The stage ran three times (times in UTC):
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,14 @@ electrical repair puts in reroutes its nets and counts the overflow over the who
      - ``2526315``
      - 20 min 42 s, 17 overflows
      - trial, not committed: the repairs' reroutes held to 2 congestion iterations
-       (``grt::set_congestion_iterations``); still in its electrical repair 40 minutes on, the time
-       going to the overflow count, which does not depend on the iterations
+       (``grt::set_congestion_iterations``). A stack sample 20 minutes in showed the time in the
+       overflow count (``getOverflow3D``), which the iterations do not change. The electrical repair
+       ended after about 75 minutes (1,352 buffers on 801 nets; ``top_rebuild_7``: 208 on 49). The
+       setup repair then started at -110.9 ps on 266 endpoints (``u_crypto/g_sender[1]``'s
+       ``in_state``, the beat bus to ``u_pe3``) and ended at -57.1 ps with one endpoint left
+       (``u_ring/head_tag[7]``, behind the ``vec_out_ready`` port); the hold repair (889 endpoints,
+       the worst -85.6 ps on scan inputs with the test pins free) had not ended at 03:30 and was
+       stopped. No database was written
 
 A fourth start of the first route alone, from the trial tree (8 threads there, 4 here), wrote its
 guides (16 overflows, on the same gcells and on four at ``u_pe0``'s east edge at y 186.4). Of the 79

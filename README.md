@@ -101,9 +101,12 @@ and keeps the release pointer's successor in a register; the tree stage
 now also repairs the enable nets of the clock-gate copies (`2526315`),
 which drove up to 54 copies each. `top_rebuild_9` ended the tree at
 -22.2 ps (tns -79.7 ps), with no tag-check path below zero. Its global
-route then left 17 overflows at the north mouth of the column channel,
-and with overflow left the global route's repair reroutes and recounts
-the overflow after every buffer: the stage did not end in the session.
+route then left 17 overflows at the north mouth of the column channel
+(the same route from `top_rebuild_8`'s tree has none; this placement adds
+5% of wire), and with overflow left the global route's repairs reroute
+and recount the overflow after every change: the electrical repair took
+about 75 minutes, the setup repair ended at -57.1 ps on one endpoint
+(`u_ring/head_tag[7]`), and the hold repair did not end in the session.
 
 Closed:
 
