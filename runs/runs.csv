@@ -46,4 +46,4 @@ pe_signoff_8,parse_engine,rebuilt from synthesis and signoff,0.0289,0.0,0.0035,0
 top_rebuild_7,mpp_top,signed off in parts,0.0129,0.0,-0.0044,0,0 (sign-off routing),10550,RTL 79da68a + flow e9148d7 (M6 obstruction over the partitions; full reroute keeps clock wires; split chains) from synthesis on 12 then 14 threads on a new machine: global route -4.9 ps; routed -14.5 ps and ECO +0.1 ps at SS (1.000 ns); routing round 243 changes routed on its first apply attempt; sign-off at 1.0416 ns setup +12.9 ps hold -4.4 ps FF (9 endpoints); 18 slew pins; port skew 69.7 ps on 5; IR 1.14%; routing drc lvs rtl levels pass
 pe_signoff_9,parse_engine,rebuilt from synthesis and signoff,0.0341,0.0,0.0049,0,pass (3 of 3 judged),5156,RTL 0549588 (commits wait for the passes; extraction only in the attempt kept) on 12 threads: routed -41.6 ps at SS at 1.000 ns; A0 ECO now with setup swaps (11; +0.6 ps); routing round now with the port-skew step (1 leaf driver; 50.9 to 18.8 ps); SIGNOFF PASS parse_engine: 27 passed (recorded); B0 with the clock tree frozen: 2 swaps; SIGNOFF PASS parse_engine_b0: 29 passed (setup +0.03 ps at 1.000 ns; recorded)
 top_rebuild_8,mpp_top,clock tree (global route stopped),-0.1824,-11.5147,0.0083,0,not routed,,RTL 0549588 on 12 threads: after the tree -197.0 ps on the partition's first views and -182.4 ps on its signed-off views at 1.000 ns (u_crypto/check_tag to u_ring/release_tag; 965 ps of logic and 203 ps of clock between the ends); global route's repair started at -155.7 ps on 204 endpoints in the first start
-top_rebuild_9,mpp_top,clock tree (global route stopped),-0.0222,-0.0797,0.0002,17,not routed,,RTL 1fbfea1 (tag check on the free clock) + flow 2526315 (enable nets of the clock-gate copies repaired in the tree stage) on 12 threads: after the tree -63.1 ps without and -22.2 ps with the enable repair at 1.000 ns; global route left 17 overflows at the column channel's north mouth ; in its third start (with an uncommitted trial setting) the electrical repair took about 75 minutes and setup repair ended at -57.1 ps on 1 endpoint, and the hold repair did not end
+top_rebuild_9,mpp_top,clock tree (global route stopped),-0.0222,-0.0797,0.0002,17,not routed,,RTL 1fbfea1 (tag check on the free clock) + flow 2526315 (enable nets of the clock-gate copies repaired in the tree stage) on 12 threads: after the tree -63.1 ps without and -22.2 ps with the enable repair at 1.000 ns; global route left 17 overflows at the column channel's north mouth; in its third start (with an uncommitted trial setting) the electrical repair took about 75 minutes and setup repair ended at -57.1 ps on 1 endpoint, and the hold repair did not end
