@@ -211,6 +211,23 @@ that word, 60 to 290 um west of its ports, and the clock-to-output paths and the
 register's clock gates, which come from ``vec_out_ready``, were the top's worst paths at global route
 (``runs/top_rebuild_4.rst``).
 
+Context ring
+~~~~~~~~~~~~
+
+The return's tag check makes four hops in one cycle between ``u_crypto``, ``u_ring`` and
+``u_store``: from the return's register near the crypto pins into the ring's state, back to the
+resume decision, through the store's read arbiter, and into the ring's release pointer. The
+ring also talks to ingress in the west, so the timing-driven placer left it either west of the
+store (the median of its cells at x 141 um in ``top_rebuild_8``, 146 um in the first build of
+``top_rebuild_10``) or east of it (294 um in ``top_rebuild_9``), and the tree stage ended at
+-182.4 and -176.5 ps on the tag check with the ring west, against -22.2 ps with it east. The
+plan puts the ring with the store in the middle of the band; its cells are grouped in a region
+east of the store's centre (x 260 to 324 um, y 202 to 236 um, ``flow/mpp_top/blockages.tcl``)
+for both global placement passes, round the area that they took in ``top_rebuild_9``. The group
+and region are removed once the timing-driven pass ends, so the detailed placer and every later
+repair work without them. The region is larger than the ring needs, because the placer's region
+pass counts the channel blockage as fixed area inside the region.
+
 Partitions
 ~~~~~~~~~~
 
@@ -224,6 +241,14 @@ channel, not north over the partition above. Nothing of the top needs to cross a
 partition, so M7 over each of them is blocked and carries only the supply straps. This blockage
 goes in after the grid is built, because ``pdngen`` leaves no strap where M7 is blocked. M7 over
 the top row is left to the bottom row's data, about 650 signals for each partition.
+
+The column channel between the top-row partitions carries the bottom row's wires between the band
+and the row channel on M2 to M6, and no cell of the top needs to stand in it. A soft placement
+blockage over it (``flow/mpp_top/blockages.tcl``) keeps the global placer's cells in the band;
+buffers that later repairs put on the nets through the channel may still be legalized there.
+Without it the placer filled the channel with the configuration read path (463 cells of ``u_cfg``
+in ``top_rebuild_9``), whose inputs from the top row's north-edge pins then turned down into the
+channel at its north mouth, and the first global route left 16 to 18 overflows there.
 
 Pins
 ~~~~

@@ -184,4 +184,14 @@ proc release_port_registers {} {
         $inst setPlacementStatus PLACED
     }
     puts "port registers: [llength $held] let go"
+    # The ring's placement group and region (blockages.tcl) serve only the global placement.
+    set block [ord::get_db_block]
+    set group [$block findGroup u_ring_group]
+    set region [$block findRegion u_ring_region]
+    if {$group eq "NULL" || $region eq "NULL"} {
+        error "port_registers: the ring's placement group or region is missing"
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "u_ring region removed"
 }
