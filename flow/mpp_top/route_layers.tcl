@@ -13,8 +13,14 @@ set_global_routing_layer_adjustment M7 0
 
 # The router's M7 capacity over the top row is half the real one, since the bottom row's data cross
 # it without a via. What overflow is left after the congestion iterations is handed to the detailed
-# router, which sees every track.
-set congestion_iterations 15
+# router, which sees every track. With overflow left, though, every change that the stage's repairs
+# make is rerouted and the overflow counted again over the whole grid (top_rebuild_9), so the first
+# route is given 50 iterations to clear it. In top_rebuild_10 the first 15 left 78 overflows, by one
+# or two a gcell, along the row channel west of the column channel, which carries u_pe1's wires that
+# come round from the band through the column channel (net19041, from its driver in the band at x 148
+# um, runs east to the channel, down it and 66 um back west along the row channel to its pin at x
+# 148.7 um, rather than down M7 over u_pe0); the route ended with none after 38 iterations.
+set congestion_iterations 50
 
 # RESISTANCE-AWARE LAYER ASSIGNMENT
 # The router's layer assignment prefers the lower layers, whose wires have two to four times the
