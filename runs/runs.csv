@@ -47,3 +47,4 @@ top_rebuild_7,mpp_top,signed off in parts,0.0129,0.0,-0.0044,0,0 (sign-off routi
 pe_signoff_9,parse_engine,rebuilt from synthesis and signoff,0.0341,0.0,0.0049,0,pass (3 of 3 judged),5156,RTL 0549588 (commits wait for the passes; extraction only in the attempt kept) on 12 threads: routed -41.6 ps at SS at 1.000 ns; A0 ECO now with setup swaps (11; +0.6 ps); routing round now with the port-skew step (1 leaf driver; 50.9 to 18.8 ps); SIGNOFF PASS parse_engine: 27 passed (recorded); B0 with the clock tree frozen: 2 swaps; SIGNOFF PASS parse_engine_b0: 29 passed (setup +0.03 ps at 1.000 ns; recorded)
 top_rebuild_8,mpp_top,clock tree (global route stopped),-0.1824,-11.5147,0.0083,0,not routed,,RTL 0549588 on 12 threads: after the tree -197.0 ps on the partition's first views and -182.4 ps on its signed-off views at 1.000 ns (u_crypto/check_tag to u_ring/release_tag; 965 ps of logic and 203 ps of clock between the ends); global route's repair started at -155.7 ps on 204 endpoints in the first start
 top_rebuild_9,mpp_top,clock tree (global route stopped),-0.0222,-0.0797,0.0002,17,not routed,,RTL 1fbfea1 (tag check on the free clock) + flow 2526315 (enable nets of the clock-gate copies repaired in the tree stage) on 12 threads: after the tree -63.1 ps without and -22.2 ps with the enable repair at 1.000 ns; global route left 17 overflows at the column channel's north mouth; in its third start (with an uncommitted trial setting) the electrical repair took about 75 minutes and setup repair ended at -57.1 ps on 1 endpoint, and the hold repair did not end
+top_rebuild_10,mpp_top,global route (repairs not ended),-0.0412,-0.0756,0.0074,0,not routed,,RTL 1fbfea1 + placement d0aadcb (soft blockage over the upper column channel; ring region east of the store for global placement) + route 6e08dc4 (50 congestion iterations): with the channel blockage alone the ring sat west and the tree ended at -176.5 ps; with the ring region -41.2 ps after the tree at 1.000 ns; first global route 78 overflows after 15 iterations and none after 38 (8 threads); the electrical repair reroutes after every repeater and had not ended after 90 minutes

@@ -34,7 +34,12 @@ The top on the new RTL lost its setup at the clock tree in `top_rebuild_8`
 (`runs/top_rebuild_9.rst`) starts the tag check from the free clock (RTL
 `1fbfea1`, behaviour unchanged) and repairs the clock-gate copies' enable
 nets in the tree stage (`2526315`): its tree ends at -22.2 ps, but its global
-route leaves 17 overflows and its repair did not end in the session, so
+route leaves 17 overflows and its repair did not end in the session.
+`top_rebuild_10` (`runs/top_rebuild_10.rst`) keeps the placer out of the
+upper column channel and groups the ring's cells east of the store for the
+global placement (`d0aadcb`), and gives the first route 50 congestion
+iterations (`6e08dc4`): its tree ends at -41.2 ps and its first route has no
+overflow, but the route's electrical repair did not end in the session, so
 every top figure below from the route on still comes from `top_rebuild_7`,
 the top on the RTL before `0549588` (flow `e9148d7`), signed off in parts. Timing rests on the
 kit's typical-only SRAM and register file views (with a 10% derate), so
@@ -42,7 +47,7 @@ every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -22.2 ps after the tree at 1.000 ns (tns -79.7 ps; -182.4 ps in `top_rebuild_8`); its global route not ended (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_9`, `top_rebuild_7` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -41.2 ps after the tree at 1.000 ns (tns -75.6 ps; -22.2 ps in `top_rebuild_9`, -182.4 ps in `top_rebuild_8`); first global route with no overflow, its repairs not ended (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_10`, `top_rebuild_9`, `top_rebuild_7` |
 | packet clock, B0 | 1.0 GHz by timing ECO | partition on the new RTL signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 29 checks); the top's B0 stage (`make b0-mpp_top`) is not run | `pe_signoff_9` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
@@ -100,13 +105,21 @@ free clock, lets the store's read arbiter select precomputed hits last,
 and keeps the release pointer's successor in a register; the tree stage
 now also repairs the enable nets of the clock-gate copies (`2526315`),
 which drove up to 54 copies each. `top_rebuild_9` ended the tree at
--22.2 ps (tns -79.7 ps), with no tag-check path below zero. Its global
-route then left 17 overflows at the north mouth of the column channel
-(the same route from `top_rebuild_8`'s tree has none; this placement adds
-5% of wire), and with overflow left the global route's repairs reroute
-and recount the overflow after every change: the electrical repair took
-about 75 minutes, the setup repair ended at -57.1 ps on one endpoint
-(`u_ring/head_tag[7]`), and the hold repair did not end in the session.
+-22.2 ps (tns -79.7 ps), with no tag-check path below zero, but its first
+global route left 17 overflows at the north mouth of the column channel,
+where the placer had put 463 cells of the configuration read path. In
+`top_rebuild_10` a soft placement blockage keeps the placer's cells out of
+that channel; the placer then left the ring west of the store, and the
+tree ended at -176.5 ps on the tag check as in `top_rebuild_8`, so the
+ring's cells are now grouped in a region east of the store's centre for
+the global placement only (`d0aadcb`). That build ended the tree at
+-41.2 ps (tns -75.6 ps, hold +7.4 ps; in a probe only `scan_out[17..18]`
+with the test pins free and one merge register at -6.6 ps are below zero,
+and the tag check is at +1.4 ps). Its first global route left 78
+overflows along the row channel after 15 congestion iterations and none
+after 38 of the 50 now allowed (`6e08dc4`). The global-route stage's
+electrical repair then reroutes its nets after every repeater; it had not
+ended after 90 minutes when these records were written.
 
 Closed:
 
@@ -137,11 +150,16 @@ Closed:
 
 Open:
 
-- The top's global route on the new RTL: 17 overflows on gcells of no
-  capacity at the north mouth of the column channel (the partitions'
-  north corners and the channel beside the M7 stripe), which
-  `top_rebuild_7` did not have; with them left, the stage's repair did not
-  end (`runs/top_rebuild_9.rst`).
+- The top's global-route stage on the new RTL: the first route has no
+  overflow, but its repairs reroute the nets of every repeater that they
+  put in, and the electrical repair alone took about 75 minutes in
+  `top_rebuild_9` and had not ended after 90 in `top_rebuild_10`
+  (`runs/top_rebuild_10.rst`).
+- The router leaves M7 over the top row of partitions mostly unused and
+  brings the bottom row's wires round through the column and row channels
+  (for example 66 um back west along the row channel to a pin straight
+  below its driver), which loads the row channel and lengthens those nets;
+  the cause was not established.
 - The top's routing round as changed for `top_rebuild_7`'s misses is
   written and not run: a second round on the first one's routed wires
   (`build/mpp_top/eco_route2.odb`), a clone of a clock driver of BUFx10
@@ -159,9 +177,10 @@ Open:
   planned cell counts are twice the specification's estimates, listed in
   `signoff/pending`, as is the register file's locked macro power.
 
-Next: the overflow at the channel's north mouth (the nets and pins that
-use it, read from the first route's guides), then the top's route with
-the two routing rounds, its B0, flat timing at A0 and B0, and one whole
+Next: why the global router brings the bottom row's wires round through
+the channels rather than down M7 over the top row, and a global-route
+stage whose repairs end in reasonable time; then the top's route with the
+two routing rounds, its B0, flat timing at A0 and B0, and one whole
 sign-off run of both levels.
 
 ## Use
