@@ -140,7 +140,7 @@ SIGNOFF_STEPS := signoff-parse_engine signoff-parse_engine-b0 signoff-mpp_top si
 	check-floorplan-final-parse_engine check-floorplan-final-mpp_top vt-share-final vt-share-b0 \
 	flat-timing flat-timing-b0 latency xcheck scan-shift-final-parse_engine scan-shift-final-mpp_top scan-data-paths \
 	check-floorplan-final-bad-utilization check-floorplan-final-bad-m7-wire check-floorplan-final-bad-m7-share \
-	flat-timing-bad latency-bad scan-shift-bad vt-share-bad scan-data-paths-cases check-views-bad
+	flat-timing-bad latency-bad scan-shift-bad vt-share-bad scan-data-paths-cases check-views-bad check-m7-use-bad
 
 .PHONY: vt-share-final vt-share-b0
 vt-share-final:

@@ -184,10 +184,27 @@ $(TOP)/cts.odb: $(TOP)/placed.odb $(call stamp,flow/scripts/cts.tcl) $(call stam
 		$(call stamp,flow/mpp_top/macro_clock.tcl) $(call stamp,flow/mpp_top/partition_clock.tcl) $(call stamp,constraints/mpp_top/func.sdc) $(PE)/views.done
 	$(call openroad_stage,mpp_top,cts,$(BACKEND_ENV))
 
-$(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,flow/scripts/global_route.tcl) $(call stamp,flow/mpp_top/route_layers.tcl) $(call stamp,flow/mpp_top/route_fixes.tcl)
+$(TOP)/grouted.odb: $(TOP)/cts.odb $(call stamp,flow/scripts/global_route.tcl) $(call stamp,flow/mpp_top/route_layers.tcl) $(call stamp,flow/mpp_top/route_fixes.tcl) \
+		$(call stamp,flow/mpp_top/route_release.tcl)
 	$(call openroad_stage,mpp_top,global_route,$(BACKEND_ENV) GR_KEEP_CLOCK_TREE=1)
+	DB=$@ openroad -exit -no_init flow/mpp_top/route_release.tcl > $(TOP)/logs/route_release.log 2>&1 || { tail -30 $(TOP)/logs/route_release.log; rm -f $@; exit 1; }
 
-$(TOP)/routed.odb: $(TOP)/grouted.odb $(call stamp,flow/scripts/route.tcl)
+# The global route counts M7 at twice the router's capacity (flow/mpp_top/route_layers.tcl); its M7
+# use outside the partitions is held to the free tracks before the detailed route starts.
+$(TOP)/reports/grouted_m7.rpt: $(TOP)/grouted.odb $(call stamp,flow/scripts/m7_use.tcl)
+	mkdir -p $(TOP)/reports
+	DB=$(TOP)/grouted.odb REPORT=$@.new openroad -exit -no_init flow/scripts/m7_use.tcl > $(TOP)/logs/m7_use.log 2>&1 || { tail -30 $(TOP)/logs/m7_use.log; exit 1; }
+	mv $@.new $@
+
+# The check must fail with the upper column channel's M7 taken away.
+.PHONY: check-m7-use-bad
+check-m7-use-bad: $(TOP)/grouted.odb
+	mkdir -p build/m7_use
+	! DB=$(TOP)/grouted.odb REPORT=build/m7_use/bad.rpt CHECK_CASE=tests/cases/m7_use_channel_blocked.tcl \
+		openroad -exit -no_init flow/scripts/m7_use.tcl > build/m7_use/bad.log 2>&1
+	grep -q 'windows of M7 outside the partitions carry more nets than they have free tracks' build/m7_use/bad.log
+
+$(TOP)/routed.odb: $(TOP)/grouted.odb $(TOP)/reports/grouted_m7.rpt $(call stamp,flow/scripts/route.tcl)
 	$(call openroad_stage,mpp_top,route,$(BACKEND_ENV))
 
 # The register tree's trunk levels and leaves, which the ECO's clock root step may make faster as one
