@@ -350,7 +350,15 @@ set its capacity there:
   M7 as the top layer it saw no track over the partitions. The top's global routes therefore add M8
   under a blockage over the whole die, which exists only in the routing session.
 * Over a macro that obstructs M6, the router halves M7 to leave room for the wide V6 via, which
-  leaves 3 tracks in each 0.57 um gcell. M7 is therefore not derated any further.
+  leaves 3 tracks in each 0.57 um gcell. No signal goes down from M7 over a partition, so that share
+  is never used by a via. With the halving, the first route of ``top_rebuild_10`` filled M7 over the
+  top row and sent bottom-row nets round through the band and both channels (about 410 um of wire
+  for a pin 109 um straight below its driver), and 861 pins were over the slew limit at its
+  parasitics. The top's global routes therefore double M7 for the router, and outside the
+  partitions obstruct every other M7 track for the routing session only, so that M7 there counts
+  about its real tracks; the obstructions are removed before the detailed route, and
+  ``flow/scripts/m7_use.tcl`` holds the route's M7 use outside the partitions to the free tracks
+  (``top_rebuild_11``: at most 0.96 of them in any 6.3 um window).
 * A partition's abstract obstructs M1 to M6 over its core but not over its 1.08 um die margin, and
   each detailed route of the top left M6 wires of the top there, shorted against the obstruction at
   the column channel's edges (28 M6 and 8 V6 shorts in ``top_rebuild_4``, one M6 short in

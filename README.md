@@ -39,15 +39,23 @@ route leaves 17 overflows and its repair did not end in the session.
 upper column channel and groups the ring's cells east of the store for the
 global placement (`d0aadcb`), and gives the first route 50 congestion
 iterations (`6e08dc4`): its tree ends at -41.2 ps and its first route has no
-overflow, but the route's electrical repair did not end in the session, so
-every top figure below from the route on still comes from `top_rebuild_7`,
-the top on the RTL before `0549588` (flow `e9148d7`), signed off in parts. Timing rests on the
+overflow, but the route's electrical repair did not end in the session.
+`top_rebuild_11` (`runs/top_rebuild_11.rst`) found the cause: the global
+router had filled its halved share of M7 over the top row and sent the
+bottom row's nets round through the band and both channels (861 pins over
+the slew limit at its parasitics). With M7 given back to the router over the
+partitions (`93fa76e`) the global-route stage ended in 46 minutes and the
+detailed route with no violation; the top's ECO and routing rounds on it
+are recorded in `runs/top_rebuild_11.rst`. The top has no sign-off run on
+the new RTL, so every sign-off figure of the top below still comes from
+`top_rebuild_7`, the top on the RTL before `0549588` (flow `e9148d7`),
+signed off in parts. Timing rests on the
 kit's typical-only SRAM and register file views (with a 10% derate), so
 every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -41.2 ps after the tree at 1.000 ns (tns -75.6 ps; -22.2 ps in `top_rebuild_9`, -182.4 ps in `top_rebuild_8`); first global route with no overflow, its repairs not ended (open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_10`, `top_rebuild_9`, `top_rebuild_7` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition on the new RTL signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the new RTL: -41.2 ps after the tree at 1.000 ns (tns -75.6 ps), -4.0 ps after the global-route stage, -71.9 ps routed on extracted wires (tns -11.7 ns) and -68.8 ps after the ECO (tns -7.3 ns, no setup swap with over 300 endpoints short; open). Top on the old RTL, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS; hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_10`, `top_rebuild_11`, `top_rebuild_7` |
 | packet clock, B0 | 1.0 GHz by timing ECO | partition on the new RTL signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 29 checks); the top's B0 stage (`make b0-mpp_top`) is not run | `pe_signoff_9` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
@@ -119,7 +127,18 @@ and the tag check is at +1.4 ps). Its first global route left 78
 overflows along the row channel after 15 congestion iterations and none
 after 38 of the 50 now allowed (`6e08dc4`). The global-route stage's
 electrical repair then reroutes its nets after every repeater; it had not
-ended after 90 minutes when these records were written.
+ended after two hours. In `top_rebuild_11` the cause showed in the first
+route's guides: the router had filled its share of M7 over the top row
+(it halves M7 over a macro whose obstruction reaches M6, for a via that
+no wire there can make) and brought bottom-row nets round through the
+band and both channels, one of them about 410 um for a pin 109 um below
+its driver. The top's global route now doubles M7 for the router and
+obstructs every other M7 track outside the partitions for the routing
+session only (`93fa76e`; `flow/scripts/m7_use.tcl` holds the route's M7
+use outside the partitions to the free tracks). On the same tree the
+first route ended in 16 minutes instead of 52, the stage in 46 minutes
+at -4.0 ps and hold -0.6 ps, and the detailed route with no violation;
+the extracted wires then read -71.9 ps (above, Open).
 
 Closed:
 
@@ -147,19 +166,36 @@ Closed:
   (`make vt-share-b0`).
 - The partition's sign-off at A0 and B0 on the new RTL, and its views
   timed on their SPEF, one corner a session.
+- The top's global route with M7 given to the router over the
+  partitions, and a check of its M7 use outside them against the free
+  tracks, run before the detailed route (`make check-m7-use-bad` shows it
+  failing on a route whose column channel has lost its M7).
 
 Open:
 
-- The top's global-route stage on the new RTL: the first route has no
-  overflow, but its repairs reroute the nets of every repeater that they
-  put in, and the electrical repair alone took about 75 minutes in
-  `top_rebuild_9` and had not ended after 90 in `top_rebuild_10`
-  (`runs/top_rebuild_10.rst`).
-- The router leaves M7 over the top row of partitions mostly unused and
-  brings the bottom row's wires round through the column and row channels
-  (for example 66 um back west along the row channel to a pin straight
-  below its driver), which loads the row channel and lengthens those nets;
-  the cause was not established.
+- The top's timing on the new RTL after the detailed route: -71.9 ps at
+  SS at 1.000 ns on extracted wires against -4.0 ps at the end of the
+  global-route stage (`top_rebuild_11`), on the store's select paths into
+  the register files and the merge and egress select paths (-4.9 to
+  -14.5 ps in `top_rebuild_7`). Over all nets the extracted capacitance is
+  only 2.6% above the global route's estimate and the resistance 12%
+  below it, so the loss sits on particular paths: on the worst one, the
+  store's select nets (fanouts 11 to 43) read 10 to 20% more capacitance
+  extracted, the widest reaches one far sink 28 ps later, and the
+  register file's capture clock comes 41 ps earlier against 31 ps at the
+  launch (101 ps in all). The ECO's setup step does not
+  act with over 300 endpoints short, and ended at -68.8 ps.
+- The global router's M7 over the top row: doubled for the router
+  (`93fa76e`), which ended the detours and the stage's long repairs, but
+  its M7 resources there before the doubling are about a quarter of the
+  tracks that are free, and only half of that is explained by the
+  router's halving over macros (`runs/top_rebuild_11.rst`).
+- The detailed route of `top_rebuild_11` kept 11 to 12 violations from
+  its 15th to its 28th iteration (M6 shorts against the M6 obstruction in
+  `u_pe0`'s east margin, and M5 spacing between the clock pins, whose
+  wires carry the tree's double spacing, and their neighbours at the
+  column channel's foot), and ended with none after 29; the pins and the
+  margin are a risk for later routes.
 - The top's routing round as changed for `top_rebuild_7`'s misses is
   written and not run: a second round on the first one's routed wires
   (`build/mpp_top/eco_route2.odb`), a clone of a clock driver of BUFx10
@@ -177,11 +213,12 @@ Open:
   planned cell counts are twice the specification's estimates, listed in
   `signoff/pending`, as is the register file's locked macro power.
 
-Next: why the global router brings the bottom row's wires round through
-the channels rather than down M7 over the top row, and a global-route
-stage whose repairs end in reasonable time; then the top's route with the
-two routing rounds, its B0, flat timing at A0 and B0, and one whole
-sign-off run of both levels.
+Next: close the gap between the global route's reading and the routed
+one on the select trees of the store and the egress queue (a setup
+margin at the global route for them, or trees built for their spread),
+and give the clock pins at the column channel's foot room for the
+tree's double spacing; then the top's routing rounds, B0, flat timing at A0 and
+B0, and one whole sign-off run of both levels.
 
 ## Use
 
