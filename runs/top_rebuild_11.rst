@@ -188,3 +188,16 @@ The worst routed path, read stage by stage on both databases (same start, same e
 So on these paths the global route's estimate of the select trees' nets is 10 to 20% light, and the
 routed tree of the widest one reaches a far sink late; the tree's own latency comes out shorter
 routed, more at the register files' clock buffers than at the flops'.
+
+Routing round 1 (14 threads, from 14:20 UTC)
+--------------------------------------------
+
+The round's decision, on the ECO's routed wires at 1.000 ns: 3 early port-register groups (of 1,859
+port registers' clock pins), none late; 144 pins on 23 signal nets over its 288 ps slew target, for
+which 15 drivers were resized and 8 nets split; 25 endpoints under 6 ps of hold at the three
+corners, 117 delay cells, and one endpoint left without one (``u_store/g_word[1].u_rf/u_macro``
+``wdata_in[9]``: hold 5.8 ps, setup -35.8 ps). Its apply stopped twice with ``DRT-1231`` on a scan
+enable pin that the reroute could not reach (``u_store/g_save[1].u_buffer/g_entry[2].low_bits[270]``
+and ``u_crypto/beat_data[241]``, both ``SE``); the third attempt, which reroutes every signal net,
+was still running when these records were written, and the second round, the finish stage, the GDS
+and the views had not run.

@@ -184,7 +184,10 @@ Open:
   extracted, the widest reaches one far sink 28 ps later, and the
   register file's capture clock comes 41 ps earlier against 31 ps at the
   launch (101 ps in all). The ECO's setup step does not
-  act with over 300 endpoints short, and ended at -68.8 ps.
+  act with over 300 endpoints short, and ended at -68.8 ps. The first
+  routing round's apply stopped twice on scan-enable pins without an
+  access point (`DRT-1231`), and its third attempt, a reroute of every
+  signal net, had not ended when these records were written.
 - The global router's M7 over the top row: doubled for the router
   (`93fa76e`), which ended the detours and the stage's long repairs, but
   its M7 resources there before the doubling are about a quarter of the
@@ -196,11 +199,13 @@ Open:
   wires carry the tree's double spacing, and their neighbours at the
   column channel's foot), and ended with none after 29; the pins and the
   margin are a risk for later routes.
-- The top's routing round as changed for `top_rebuild_7`'s misses is
-  written and not run: a second round on the first one's routed wires
-  (`build/mpp_top/eco_route2.odb`), a clone of a clock driver of BUFx10
-  or larger for the half of its sinks with the worst slew pin, and
-  port-skew clock changes allowed to take setup at 1.000 ns to -20 ps.
+- The top's routing rounds as changed for `top_rebuild_7`'s misses (a
+  second round on the first one's routed wires,
+  `build/mpp_top/eco_route2.odb`; a clone of a clock driver of BUFx10 or
+  larger for the half of its sinks with the worst slew pin; port-skew
+  clock changes allowed to take setup at 1.000 ns to -20 ps): the first
+  round's decision ran on `top_rebuild_11` (above), the second round has
+  not run.
 - The top's B0 (`make b0-mpp_top`) and flat timing at B0
   (`make flat-timing-b0`), both written and not run, and a whole sign-off
   run of the top at A0 and B0.
