@@ -199,10 +199,12 @@ Test plan
      - ``pkt_rst_n`` for 16 AHB cycles with a staging write, packets and
        returns in flight, then a 3-cycle pulse. A 3-cycle pulse with all 128
        contexts done and unreleased, then 130 packets one at a time.
-       ``ahb_rst_n`` cut into a staging write and into a table read after 1
-       to 13 cycles, under traffic.
+       3-cycle pulses right after a write to ``CTRL`` and right after one to
+       ``START``. ``ahb_rst_n`` cut into a staging write and into a table
+       read after 1 to 13 cycles, under traffic.
      - AHB ERROR windows after the fall and in the first cycle after the
-       rise, normal accesses from 16 cycles. Registers cleared, tables kept,
+       rise, normal accesses from 16 cycles. Registers cleared, even one
+       written by the last access before the reset, tables kept,
        ``pkt_in_tready`` low until ``CTRL`` is written, a stale return
        dropped. Every context freed by the reset, so no vector leaves ahead
        of its packet. A cut write lands whole or not at all. The first
@@ -538,6 +540,17 @@ Its survivors:
   With the new test the command's draw (``--only lock,design,mutants``, 3
   jobs) catches 29 of 30 and 17 of 20 in control logic; the other three
   survivors above remain.
+
+``cfg_access`` takes the address, direction and data of an access when it
+starts and holds them, without reset, until the next access starts. A
+register write enabled in every state but ``DECODE`` therefore writes late
+and then again in every idle cycle, which leaves no trace at the ports
+until ``pkt_rst_n`` clears the registers and the held write lands on them
+again. The ``resets`` run now pulses ``pkt_rst_n`` right after a write to
+``CTRL`` and right after one to ``START`` and reads both back. On a copy of
+the RTL with that change it fails (``CTRL after pkt_rst_n that follows a
+CTRL write at 00000 reads 0000000f, expected 00000000``, and the same for
+``START``); on the RTL it passes.
 
 Flat timing
 -----------

@@ -703,12 +703,31 @@ module mpp_tb;
     check_registers("after every context following pkt_rst_n");
   endtask
 
+  // pkt_rst_n with a register write as the last access. The packet side keeps
+  // the access's address and data through the reset, so the write must not
+  // be performed again once the reset ends.
+  task automatic packet_reset_after_writes();
+    u_ahb.write(CTRL, 32'hF);
+    pulse_packet_reset();
+    ahb_cycles(17);
+    u_ahb.expect_read(CTRL, 32'h0, "CTRL after pkt_rst_n that follows a CTRL write");
+    u_ahb.expect_read(START, 32'h0, "START after pkt_rst_n that follows a CTRL write");
+
+    u_ahb.write(START, 32'h1A5C);
+    pulse_packet_reset();
+    ahb_cycles(17);
+    u_ahb.expect_read(START, 32'h0, "START after pkt_rst_n that follows a START write");
+    u_ahb.expect_read(CTRL, 32'h0, "CTRL after pkt_rst_n that follows a START write");
+    configure(graph);
+  endtask
+
   task automatic run_resets();
     u_sink.ready_percent = 80;
     u_crypto.latency = 30;
     packet_reset_long();
     packet_reset_short();
     packet_reset_full_ring();
+    packet_reset_after_writes();
     u_sink.ready_percent = 80;
     ahb_reset_cases();
   endtask

@@ -111,7 +111,10 @@ Closed:
 - The RTL of both levels at full size; the self-checking bench and its
   reference model: all sixteen items pass on the RTL of this commit,
   including the four cases above, 480 Mpps with and without a resume for
-  every packet; coverage in CI.
+  every packet; coverage in CI. The `resets` run also resets the packet
+  side right after a write to `CTRL` and to `START`, so a register write
+  performed again from the packet side's held access fields after the
+  reset fails it (`doc/verification.rst`).
 - Constraints for `func` and `shift` at both levels, with the top's
   clock-domain crossings and unread AHB attributes listed with their
   reasons.
