@@ -616,17 +616,42 @@ foreach endpoint $endpoints {
 puts "endpoints left without delay cells: $left"
 
 # CLOCK SLEW
-# A clock net whose register or macro clock pins still see more than the target at the typical corner
-# after eco.tcl's faster flavours (sign-off's limit is 60 ps) gets its driver one drive size up, in the
-# same flavour. The new size has another footprint, so the cell is legalized again and its nets are
-# routed again with the delay cells'. The routed top's ECO left 95.4 ps on clock-gate copies that drive
-# their registers over long wires (top_route_1).
+# A clock net whose register, macro or clock-gate clock pins still see more than the target at the
+# typical corner after eco.tcl's faster flavours (sign-off's limit is 60 ps) gets its driver one drive
+# size up, in the same flavour. The new size has another footprint, so the cell is legalized again and
+# its nets are routed again with the delay cells'. The routed top's ECO left 95.4 ps on clock-gate
+# copies that drive their registers over long wires (top_route_1).
+#
+# Clock gates count as sinks here like registers: the top hangs its gate copies on the tree's leaves
+# (flow/mpp_top/gate_clock.tcl), and a leaf read at its register pins alone kept 91.9 ps on 16 gate
+# copies spread over 83 um, since the clone below then split its registers but not its gates
+# (top_rebuild_12).
 set clock_slew_target_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 56}]
 if {[lsearch -exact $corners typical] >= 0} {
     set typical_scenes [list [sta::find_scene typical]]
     set worst_by_net [dict create]
     set sinks_by_net [dict create]
+    set clock_sinks [dict create]
     foreach pin [all_registers -clock_pins] {
+        dict set clock_sinks [get_full_name $pin] $pin
+    }
+    set gate_sinks 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} continue
+        set name [$inst getName]/CLK
+        set pin [get_pins $name]
+        if {[llength $pin] != 1} {
+            error "clock gate pin $name: timing holds [llength $pin] pins of that name"
+        }
+        if {![dict exists $clock_sinks $name]} {
+            dict set clock_sinks $name $pin
+            incr gate_sinks
+        }
+    }
+    puts "clock pins read for slew: [dict size $clock_sinks], of which clock gates' $gate_sinks"
+    dict for {pin_name pin} $clock_sinks {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
         set net [$iterm getNet]
@@ -638,7 +663,6 @@ if {[lsearch -exact $corners typical] >= 0} {
             }
         }
         set name [$net getName]
-        set pin_name [get_full_name $pin]
         if {![dict exists $worst_by_net $name] || $slew > [lindex [dict get $worst_by_net $name] 1]} {
             dict set worst_by_net $name [list $net $slew $pin_name]
         }
@@ -647,13 +671,73 @@ if {[lsearch -exact $corners typical] >= 0} {
             dict lappend sinks_by_net $name [list $pin_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
         }
     }
+
+    # SETUP ROOM OF A CLONE
+    # A clone gives both halves of the net an earlier clock: the moved half gets a driver of its own
+    # with a short wire and half the load, and the half that stays gets the driver with half its load.
+    # A register that captures there with less setup room than that gain misses setup, and once the
+    # tree is frozen for B0 nothing mends it: top_rebuild_12's B0 ECO ended at -24.8 ps on
+    # u_store/g_forward[1].select[2], clocked by a clone that its second round made for 56.2 ps. The
+    # gain is bounded by the stage's delay as it stands, from the driver's input to the sink at the slow
+    # corner: all of it is counted for the moved half and half of it for the rest. A sink's room is the
+    # least setup slack at the slow corner over its data pins; for a clock gate, over its own enable
+    # pins and the data pins of the cells on its gated clock. A clone is made of the half with the
+    # worst pin, or else of the other half, where the rooms allow it; otherwise the net is left and
+    # named, with its figures.
+    sta::worst_slack_cmd max
+    proc clone_scene_arrival_ps {pin} {
+        set vertex [lindex [$pin vertices] 0]
+        set found {}
+        dict for {clock by_corner} [::clock_arrival::at_vertex $vertex rise] {
+            if {[dict exists $by_corner slow]} {
+                lappend found [expr {[dict get $by_corner slow] * 1e12}]
+            }
+        }
+        if {[llength $found] == 0} {
+            error "no clock arrival at the slow corner at [get_full_name $pin]"
+        }
+        return [tcl::mathfunc::max {*}$found]
+    }
+    proc capture_room_ps {pin_name} {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        set inst [$iterm getInst]
+        set cells [list [list $inst [$iterm getNet]]]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL" && $gated ne ""} {
+                foreach load [$gated getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend cells [list [$load getInst] $gated]
+                    }
+                }
+            }
+        }
+        set room inf
+        foreach cell $cells {
+            lassign $cell load_inst clock_net
+            foreach pin_iterm [$load_inst getITerms] {
+                if {![$pin_iterm isInputSignal]} continue
+                set pin_net [$pin_iterm getNet]
+                if {$pin_net eq "NULL" || $pin_net eq "" || $pin_net eq $clock_net} continue
+                set data_pin [get_pins [$load_inst getName]/[[$pin_iterm getMTerm] getName]]
+                # In the SDC's unit, ps; an unconstrained pin reads as a huge slack
+                set slack [get_property $data_pin slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                    set room [expr {min($room, $slack)}]
+                }
+            }
+        }
+        return $room
+    }
+
     # A buffer of BUFx10 or larger whose net is still over the target is held by its wire, not its
     # drive: top_rebuild_7 signed off at 70.8 ps on one register far from the other 20 sinks of its
     # leaf after BUFx8 to BUFx10, which took 78.5 ps only to 70.8. Such a net's sinks are halved
-    # across the longer side of their box, and the half with the worst pin gets a clone of the driver
-    # at its middle, fed from the driver's input: the same level of the tree, with a short wire each.
+    # across the longer side of their box, and a half gets a clone of the driver at its middle, fed
+    # from the driver's input: the same level of the tree, with a short wire each.
     set clone_sizes {BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     set clones 0
+    set clones_held 0
     set resizes 0
     dict for {name entry} $worst_by_net {
         lassign $entry net slew worst_name
@@ -682,10 +766,49 @@ if {[lsearch -exact $corners typical] >= 0} {
             set sorted [lsort -real -index $axis $sinks]
             set half [expr {[llength $sorted] / 2}]
             set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-            set moved [lindex $parts 1]
+            set first 1
             if {[lsearch -exact -index 0 [lindex $parts 0] $worst_name] >= 0} {
-                set moved [lindex $parts 0]
+                set first 0
             }
+            # The stage's delay now, and each half's least room
+            set driver_input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set driver_input [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {$driver_input eq ""} {
+                error "clock driver [$inst getName] has no input pin"
+            }
+            set input_ps [clone_scene_arrival_ps $driver_input]
+            set stage_ps 0.0
+            foreach sink $sinks {
+                set stage_ps [expr {max($stage_ps, [clone_scene_arrival_ps [get_pins [lindex $sink 0]]] - $input_ps)}]
+            }
+            set rooms {}
+            foreach part $parts {
+                set room inf
+                foreach sink $part {
+                    set room [expr {min($room, [capture_room_ps [lindex $sink 0]])}]
+                }
+                lappend rooms $room
+            }
+            set moved_index -1
+            foreach index [list $first [expr {1 - $first}]] {
+                set moved_room [lindex $rooms $index]
+                set kept_room [lindex $rooms [expr {1 - $index}]]
+                if {$moved_room >= $stage_ps && $kept_room >= $stage_ps / 2.0} {
+                    set moved_index $index
+                    break
+                }
+            }
+            if {$moved_index < 0} {
+                incr clones_held
+                puts [format "  clock net %s: %.1f ps at the typical corner at %s; no clone: the halves' setup room %.1f and %.1f ps against a stage of %.1f ps at the slow corner; left" \
+                    $name $slew $worst_name [lindex $rooms 0] [lindex $rooms 1] $stage_ps]
+                continue
+            }
+            set moved [lindex $parts $moved_index]
             set pins {}
             set cx 0.0
             set cy 0.0
@@ -697,8 +820,9 @@ if {[lsearch -exact $corners typical] >= 0} {
             incr clones
             set clone_name ${name_prefix}_clock_clone_$clones
             lappend changes [list eco_clock_clone [$inst getName] $pins $master $clone_name [format %.3f $cx] [format %.3f $cy]]
-            puts [format "  clock net %s: %.1f ps at the typical corner at %s, %s cloned as %s for %d of %d sinks at %.3f %.3f" \
-                $name $slew $worst_name [$inst getName] $clone_name [llength $pins] [llength $sinks] $cx $cy]
+            puts [format "  clock net %s: %.1f ps at the typical corner at %s, %s cloned as %s for %d of %d sinks at %.3f %.3f (setup room %.1f ps moved, %.1f ps kept, stage %.1f ps)" \
+                $name $slew $worst_name [$inst getName] $clone_name [llength $pins] [llength $sinks] $cx $cy \
+                [lindex $rooms $moved_index] [lindex $rooms [expr {1 - $moved_index}]] $stage_ps]
             continue
         }
         if {![dict exists $next_size $size]} {
@@ -718,7 +842,7 @@ if {[lsearch -exact $corners typical] >= 0} {
         incr resizes
         puts [format "  clock net %s: %.1f ps at the typical corner, %s %s to %s" $name $slew [$inst getName] $master $bigger]
     }
-    puts "clock drivers one size up: $resizes, cloned: $clones"
+    puts "clock drivers one size up: $resizes, cloned: $clones, left for want of setup room: $clones_held"
 } else {
     puts "no typical corner loaded: clock slew not read"
 }
