@@ -19,6 +19,123 @@ foreach pair $placeholders {
 }
 puts "clock gates at the leaves: [llength $placeholders] copies on [dict size $leaf_nets] leaf nets"
 
+# LEAVES WITH GATE COPIES
+# The tree builder sized and clustered each leaf for the placeholders' clock pins (0.45 fF), and the
+# copies that take their places load it with 2.06 fF each: a leaf with 16 copies spread over 83 um
+# kept 91.9 ps of clock slew at the typical corner through the ECOs against sign-off's 60 ps
+# (clknet_leaf_99_pkt_clk in top_rebuild_12), and two more leaves of the same shape 66.3 and 62.1 ps.
+# So a leaf that now holds copies is halved across the longer side of its sinks' box while its load
+# exceeds that of the tree builder's largest cluster (20 register clock pins, a copy counting as
+# leaf_gate_weight of them) or its sinks spread over more than the cluster's 60 um; each further part
+# gets a copy of the leaf's buffer at its centre, fed from the buffer's input, so it stays on the same
+# level of the tree. The timing repairs that follow see the split tree.
+set leaf_cluster_size 20
+set leaf_gate_weight 4
+set leaf_span_um 60.0
+proc leaf_weight {sinks} {
+    global leaf_gate_weight
+    set weight 0
+    foreach sink $sinks {
+        incr weight [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? $leaf_gate_weight : 1}]
+    }
+    return $weight
+}
+proc leaf_halve {sinks} {
+    global leaf_cluster_size leaf_span_um block
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span_um [expr {double($spread_x + $spread_y) / [$block getDbUnitsPerMicron]}]
+    if {[llength $sinks] <= 1 || ([leaf_weight $sinks] <= $leaf_cluster_size && $span_um <= $leaf_span_um)} {
+        return [list $sinks]
+    }
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set keyed {}
+    foreach sink $sinks {
+        lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+    }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $pair 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_halve [lrange $sorted 0 [expr {$half - 1}]]] [leaf_halve [lrange $sorted $half end]]]
+}
+set leaf_splits 0
+dict for {leaf_name copies} $leaf_nets {
+    set leaf [$block findNet $leaf_name]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        error "leaf net $leaf_name has no driver"
+    }
+    set buffer [$driver getInst]
+    set source ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set source [$iterm getNet]
+        }
+    }
+    if {$source eq "" || $source eq "NULL"} {
+        error "leaf buffer [$buffer getName] has no input net"
+    }
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [leaf_halve $sinks]
+    if {[llength $groups] <= 1} continue
+    # The group nearest the buffer stays on it.
+    lassign [$buffer getLocation] bx by
+    set kept 0
+    set best inf
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [centre [lindex $groups $index]] gx gy
+        set distance [expr {abs($gx - $bx) + abs($gy - $by)}]
+        if {$distance < $best} {
+            set best $distance
+            set kept $index
+        }
+    }
+    set part 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $kept} continue
+        incr part
+        set group [lindex $groups $index]
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$part]
+        set net [odb::dbNet_create $block ${leaf_name}_split$part]
+        $net setSigType CLOCK
+        set rule [$leaf getNonDefaultRule]
+        if {$rule ne "NULL" && $rule ne ""} {
+            $net setNonDefaultRule $rule
+        }
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $source
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $net
+        }
+        $copy setLocation {*}[centre $group]
+        $copy setPlacementStatus PLACED
+        incr leaf_splits
+    }
+    puts [format "leaf %s: %d sinks (%d gate copies, weight %d) in %d parts, %d on %s" $leaf_name [llength $sinks] $copies \
+        [leaf_weight $sinks] [llength $groups] [llength [lindex $groups $kept]] [$buffer getName]]
+}
+puts "leaves with gate copies split: $leaf_splits new leaf buffers"
+
 # ENABLE NETS
 # Each gate's enable net now drives all of the gate's copies: up to 54 clock-gate enables behind one
 # cell, with 994 ps of slew at the slow corner (u_egress/u_queue write_pointer into the entry gates), and
