@@ -109,8 +109,18 @@ dict for {leaf_name copies} $leaf_nets {
         if {$index == $kept} continue
         incr part
         set group [lindex $groups $index]
-        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$part]
-        set net [odb::dbNet_create $block ${leaf_name}_split$part]
+        # Named like the leaf buffers (clkbuf_leaf_N_split1_pkt_clk), so that the ECO's clock root
+        # step, which swaps the leaf level by name as one group, swaps them with it.
+        set copy_name [$buffer getName]
+        if {![regsub {(_pkt_clk)$} $copy_name "_split${part}\\1" copy_name]} {
+            append copy_name _split$part
+        }
+        set net_name $leaf_name
+        if {![regsub {(_pkt_clk)$} $net_name "_split${part}\\1" net_name]} {
+            append net_name _split$part
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        set net [odb::dbNet_create $block $net_name]
         $net setSigType CLOCK
         set rule [$leaf getNonDefaultRule]
         if {$rule ne "NULL" && $rule ne ""} {
