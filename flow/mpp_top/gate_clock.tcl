@@ -20,28 +20,20 @@ foreach pair $placeholders {
 puts "clock gates at the leaves: [llength $placeholders] copies on [dict size $leaf_nets] leaf nets"
 
 # LEAVES WITH GATE COPIES
-# The tree builder sized and clustered each leaf for the placeholders' clock pins (0.45 fF), and the
-# copies that take their places load it with 2.06 fF each: a leaf with 16 copies spread over 83 um
-# kept 91.9 ps of clock slew at the typical corner through the ECOs against sign-off's 60 ps
-# (clknet_leaf_99_pkt_clk in top_rebuild_12), and two more leaves of the same shape 66.3 and 62.1 ps.
-# So a leaf that now holds copies is halved across the longer side of its sinks' box while its load
-# exceeds that of the tree builder's largest cluster (20 register clock pins, a copy counting as
-# leaf_gate_weight of them) or its sinks spread over more than the cluster's 60 um; each further part
-# gets a copy of the leaf's buffer at its centre, fed from the buffer's input, so it stays on the same
-# level of the tree. The timing repairs that follow see the split tree.
-set leaf_cluster_size 20
-set leaf_gate_weight 4
+# The tree builder clusters each leaf's sinks within 60 um, the placeholders among them, and the copies
+# that take the placeholders' places load the leaf with 2.06 fF each against 0.45. The load alone is
+# mended by the ECO's faster flavours on the leaf buffers; what they did not mend in top_rebuild_12 was
+# the spread: a leaf with 16 copies and one register over 83 um kept 91.9 ps of clock slew at the
+# typical corner against sign-off's 60 ps (clknet_leaf_99_pkt_clk), and two more leaves with copies
+# spread either side of their buffer 66.3 and 62.1 ps. So a leaf that holds copies is halved across the
+# longer side of its sinks' box while they spread over more than 60 um (half the box's perimeter); each
+# further part gets a copy of the leaf's buffer at its centre, fed from the buffer's input, so it stays
+# on the same level of the tree. The timing repairs that follow see the split tree. (Halving also by
+# load, at 20 register pins a leaf with a copy counted as 4, split 171 of the 173 leaves with copies
+# into 489 more buffers, which the net above each leaf would have had to drive; that run was stopped.)
 set leaf_span_um 60.0
-proc leaf_weight {sinks} {
-    global leaf_gate_weight
-    set weight 0
-    foreach sink $sinks {
-        incr weight [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? $leaf_gate_weight : 1}]
-    }
-    return $weight
-}
 proc leaf_halve {sinks} {
-    global leaf_cluster_size leaf_span_um block
+    global leaf_span_um block
     set xs {}
     set ys {}
     foreach sink $sinks {
@@ -52,7 +44,7 @@ proc leaf_halve {sinks} {
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span_um [expr {double($spread_x + $spread_y) / [$block getDbUnitsPerMicron]}]
-    if {[llength $sinks] <= 1 || ([leaf_weight $sinks] <= $leaf_cluster_size && $span_um <= $leaf_span_um)} {
+    if {[llength $sinks] <= 1 || $span_um <= $leaf_span_um} {
         return [list $sinks]
     }
     set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
@@ -66,6 +58,17 @@ proc leaf_halve {sinks} {
     }
     set half [expr {[llength $sorted] / 2}]
     return [concat [leaf_halve [lrange $sorted 0 [expr {$half - 1}]]] [leaf_halve [lrange $sorted $half end]]]
+}
+proc leaf_span_um {sinks} {
+    global block
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
 }
 set leaf_splits 0
 dict for {leaf_name copies} $leaf_nets {
@@ -141,8 +144,8 @@ dict for {leaf_name copies} $leaf_nets {
         $copy setPlacementStatus PLACED
         incr leaf_splits
     }
-    puts [format "leaf %s: %d sinks (%d gate copies, weight %d) in %d parts, %d on %s" $leaf_name [llength $sinks] $copies \
-        [leaf_weight $sinks] [llength $groups] [llength [lindex $groups $kept]] [$buffer getName]]
+    puts [format "leaf %s: %d sinks (%d gate copies) over %.1f um in %d parts, %d on %s" $leaf_name [llength $sinks] $copies \
+        [leaf_span_um $sinks] [llength $groups] [llength [lindex $groups $kept]] [$buffer getName]]
 }
 puts "leaves with gate copies split: $leaf_splits new leaf buffers"
 
