@@ -498,3 +498,26 @@ through an independent review yet, and each is covered by the run named.
        the clock tree frozen.
      - ``pe_signoff_9``: +0.6 ps at 1.000 ns after 11 swaps, the port
        group from 50.9 to 18.8 ps, SIGNOFF PASS at A0 and B0
+   * - A leaf of the top's tree that holds clock-gate copies is halved at
+       the tree stage while its sinks spread over more than 60 um (half
+       the box's perimeter), each further part on a copy of the leaf
+       buffer fed from the buffer's input (``flow/mpp_top/gate_clock.tcl``).
+     - ``top_rebuild_12`` kept 91.9 ps of clock slew at TT on a leaf of
+       16 copies and a register over 83 um, and 66.3 and 62.1 ps on two
+       more leaves with copies either side of their buffer, against 60;
+       the ECO's faster flavours mended the load of the other leaves.
+     - ``top_rebuild_13``: 4 leaves (61.0 to 100.8 um) in 12 parts, 8
+       more buffers; -18.5 ps after the tree at 1.000 ns (-42.7 ps in
+       ``top_rebuild_12``)
+   * - The routing round's clock slew step reads clock gates' clock pins
+       as well as registers', and makes a clone of a leaf driver only
+       where both halves' setup room at the slow corner covers the
+       stage's delay (all of it for the moved half, half of it for the
+       other); a net it leaves is named with its figures.
+     - Reading register pins alone, the clone of ``top_rebuild_12``'s
+       round 2 split the one register of a leaf of gate copies and left
+       the gates; another clone made the capture clock of
+       ``u_store/g_forward[1].select[2]`` earlier, and its B0 ECO ended
+       at -24.8 ps there with the tree frozen.
+     - ``top_rebuild_13`` (routing rounds); the partition's round loads
+       no typical corner, so the step does not run there

@@ -435,6 +435,13 @@ taken off the net while the tree is built and joined afterwards.
   repair, but left setup at -228.5 ps after it against -123.4 ps, so the flow keeps one. A probe that
   hung the copies one level up instead loaded those nets with six gates a leaf and clocked
   everything under them later (gated registers 96 ps after the free ones, the latest at 959 ps).
+  Once the copies hang on the leaves, a leaf whose sinks spread over more than 60 um (half its box's
+  perimeter) is halved across the longer side until no part does, and each part beyond the one
+  nearest the leaf buffer gets a copy of that buffer at its centre, fed from the buffer's input
+  (``gate_clock.tcl``). The tree builder clusters within 60 um, but it places the placeholders, not
+  the copies' registers: in ``top_rebuild_12`` a leaf of 16 copies spread over 83 um kept 91.9 ps of
+  clock slew at TT through the ECOs. In ``top_rebuild_13`` four leaves (61.0 to 100.8 um) went into
+  12 parts.
 
 The top is built on the partition's abstract from after its tree, so that it need not wait for the
 partition's routing. Sign-off and flat timing read the routed partition's views.
@@ -508,8 +515,13 @@ under ``ECO_ROUTE_HOLD_MARGIN_PS``) at the hold corners, read from a new extract
 pins free, gets a chain of delay cells in front of its pin, one for each 12 ps of its miss and at
 most four (``HB1xp67`` where the endpoint has 80 ps of setup room for each, ``BUFx2`` where it has
 40), placed beside it while every other cell is locked. A clock driver still over 56 ps of slew at
-the typical corner goes one drive size up (``ICGx3`` to ``ICGx4``, ``BUFx8`` to ``BUFx10``) and is
-legalized again like a new cell. The nets on the new and resized cells' pins lose their wires, and
+the typical corner, read at register, macro and clock-gate clock pins, goes one drive size up
+(``ICGx3`` to ``ICGx4``, ``BUFx8`` to ``BUFx10``) and is legalized again like a new cell. A driver
+of ``BUFx10`` or more gets a clone instead, fed from its input, for half of its sinks halved across
+the longer side of their box; both halves then get an earlier clock, so the clone is made only where
+the setup room of the cells that capture on the moved half (a gate's own enable and its registers'
+data pins) covers the stage's delay from the driver's input at the slow corner, and the room of the
+other half covers half of it. Otherwise the net is left and named in the log with its figures. The nets on the new and resized cells' pins lose their wires, and
 so do the signal nets of every cell within two sites of them in the row (the detailed router found
 no access point on such neighbours' pins, DRT-1231, in the round's first use) and every net that
 the detailed route's last report names in a violation (``top_route_1``'s route ended on one short

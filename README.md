@@ -24,27 +24,29 @@ M8 supply straps cover most of the picture, so it is not shown here.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`. The top's figures of this
-README are of `top_rebuild_12`, whose stages all ran on the flow of this
-commit, and the partition's of `pe_signoff_9`, which that run rebuilt
-with the same figures. The RTL of main
-dates from `0549588` (four faults found at the ports mended) and
-`1fbfea1` (top timing only). The partition on it is signed off at A0 and
-B0 (`pe_signoff_9`), and a rebuild from synthesis on a new machine gave
-the same figures step for step (`top_rebuild_12`). The top on it
-(`top_rebuild_12`) is routed with no violation, through both routing
-rounds and a last ECO: -27.0 ps at SS at 1.000 ns on extracted wires,
-which is +14.6 ps at A0's 1.0416 ns, hold +1.1 ps at FF, and clock slew
-up to 91.9 ps at TT against 60; it has no sign-off run. The last top that reached a sign-off run, `top_rebuild_7`
-(flow `e9148d7`, top RTL `79da68a`), is on the RTL before `0549588` and
-still holds two of the mended faults, listed as misses under Open.
+Figures come from the runs named in `runs/`. The RTL of main dates from
+`0549588` (four faults found at the ports mended) and `1fbfea1` (top
+timing only). The partition on it is signed off at A0 and B0: the
+figures of `pe_signoff_9`, which the rebuild from synthesis on the flow
+of this commit gave again step for step, and whose whole sign-off runs
+passed again (`top_rebuild_13`). The top on it is not signed off.
+`top_rebuild_13` runs on the flow of this commit, which splits the
+spread leaves of clock-gate copies at the tree stage and checks setup
+room before a clock clone in the routing round; STATUS_TOP13.
+`top_rebuild_12`, on the flow before those two changes, went through
+both routing rounds and a last ECO to -27.0 ps at SS at 1.000 ns (+14.6
+ps at A0's 1.0416 ns), hold +1.1 ps at FF and clock slew up to 91.9 ps
+at TT against 60, with no sign-off run. The last top that reached a
+sign-off run, `top_rebuild_7` (flow `e9148d7`, top RTL `79da68a`), is on
+the RTL before `0549588` and still holds two of the mended faults,
+listed as misses under Open.
 Timing rests on the kit's typical-only SRAM and register file views
 (with a 10% derate), so every slack is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 27 checks). Top on the RTL of main, at 1.000 ns: -42.7 ps after the tree, +1.6 ps after the global-route stage, -67.3 ps routed on extracted wires (tns -4.0 ns), -13.7 ps after the ECO, -29.9 ps after the routing rounds and -27.0 ps after the last ECO (tns -56.2 ps; +14.6 ps at 1.0416 ns), hold +1.1 ps at FF; no sign-off run (open). Top on the RTL before `0549588`, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS, hold -4.4 ps at FF on 9 endpoints | `pe_signoff_9`, `top_rebuild_12`, `top_rebuild_7` |
-| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 29 checks); the top's B0 stage (`make b0-mpp_top`) has not run on the RTL of main | `pe_signoff_9` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 28 checks). Top on the RTL of main, flow of this commit, at 1.000 ns: -18.5 ps after the tree, +0.6 ps after the global-route stage (hold +9.9 ps), TABLE_TOP13; no sign-off run (open). On the flow before (`top_rebuild_12`): -27.0 ps after the last ECO (+14.6 ps at 1.0416 ns), hold +1.1 ps at FF. Top on the RTL before `0549588`, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS, hold -4.4 ps at FF on 9 endpoints | `top_rebuild_13`, `top_rebuild_12`, `top_rebuild_7` |
+| packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 30 checks). Top: the B0 ECO (`make b0-mpp_top`, clock tree frozen) on `top_rebuild_12`'s A0 database ended at -24.8 ps at 1.000 ns behind a routing round's clock clone; no top B0 sign-off run (open) | `top_rebuild_13`, `top_rebuild_12` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
 | SLVT cells | at most 32% per level | partition 21.4% (A0 and B0 final databases); top 21.4% (`top_rebuild_7`) | `make vt-share-final`, `make vt-share-b0` |
@@ -81,27 +83,27 @@ die 449.66 x 345.87 um (1.300:1); each partition 217.674 x 88.290 um,
 derived at 46% utilization (47.5% routed, without fillers); channels
 11.72 um (column) and 11.88 um (row).
 
-The partition `parse_engine` is signed off at A0 (SIGNOFF PASS, 27
+The partition `parse_engine` is signed off at A0 (SIGNOFF PASS, 28
 checks, setup +34.1 ps and hold +4.9 ps at 1.0416 ns) and at B0 (SIGNOFF
-PASS, 29 checks, setup +0.03 ps at 1.000 ns after 2 flavour swaps with
-the clock tree frozen) in `pe_signoff_9`. The rebuild in `top_rebuild_12`
-gave the same figures; its whole A0 run first failed only the `record`
-item, whose bench figure (vectors under the old graph) had been recorded
-before the bench's `table_update` case grew at `afa980a` (68 against 63).
-After `--only bench --record` renewed it, the whole A0 run passed again
-(SIGNOFF PASS, 28 checks), and so did the whole B0 run (SIGNOFF PASS, 30
-checks).
+PASS, 30 checks, setup +0.03 ps at 1.000 ns after 2 flavour swaps with
+the clock tree frozen), with the figures of `pe_signoff_9`, on the
+rebuild of `top_rebuild_13` (its routing round ran again on the changed
+round script, which reads no clock slew at the partition). Its own
+checks on that rebuild: SLVT 21.4% on the A0 and B0 final databases,
+4 chains with 5,326 flops shifted in the final netlist, and the final
+floorplan check passed.
 
 The top `mpp_top` is not signed off on the RTL of main. In
-`top_rebuild_12` its placement, clock tree, global route (+1.6 ps at
-1.000 ns on the router's parasitics, no overflow, 31 minutes) and
-detailed route (no violation after 13 iterations, 45 minutes at 14
-threads) ran through, and the ECO took the extracted -67.3 ps to -13.7 ps
-at 1.000 ns with 38 clock root swaps and 224 flavour swaps. The two
+`top_rebuild_13`, on the flow of this commit, the tree stage split four
+leaves of clock-gate copies spread over 61 to 101 um into 12 parts (8
+more leaf buffers) and ended at -18.5 ps at 1.000 ns (-42.7 ps in
+`top_rebuild_12`); the global-route stage ended at +0.6 ps and hold
++9.9 ps on the router's parasitics, with no overflow. STATUS2_TOP13
+In `top_rebuild_12`, on the flow before, the detailed route ended with
+no violation, the ECO took the extracted -67.3 ps to -13.7 ps, the two
 routing rounds' applies (the first after one `DRT-1231` retry) left
--29.9 ps and hold -4.3 ps at FF, which a last ECO of flavour swaps, now
-part of the flow before the finish, took to -27.0 ps and +1.1 ps
-(+14.6 ps at 1.0416 ns).
+-29.9 ps and hold -4.3 ps at FF, and the last ECO took them to -27.0 ps
+and +1.1 ps (+14.6 ps at 1.0416 ns).
 
 Closed:
 
@@ -129,7 +131,11 @@ Closed:
   endpoints are short, the top's ECO runs OpenROAD's setup repair with
   flavour swaps alone ahead of its own swaps (written for
   `top_rebuild_11`'s case; `top_rebuild_12`'s ECO had 211 short and did
-  not need it).
+  not need it). At the top's tree stage, leaves of clock-gate copies
+  spread over more than 60 um are split, and the routing round's clock
+  slew step reads clock gates' pins and makes a clock clone only where
+  the setup room of the sinks covers the stage's delay
+  (`doc/floorplan.rst`).
 - `make signoff` also runs flat timing at 1.000 ns on both levels' B0
   netlists and SPEFs (`make flat-timing-b0`, with the top's B0 views,
   `make views-mpp_top-b0`) and the SLVT share on both B0 final databases
@@ -143,21 +149,22 @@ Closed:
 
 Open:
 
-- The top on the RTL of main is not signed off: `top_rebuild_12` ends at
-  -27.0 ps at SS at 1.000 ns (+14.6 ps at A0) and hold +1.1 ps at FF,
-  read by the flow's last ECO; `signoff run` at A0 and B0 and flat
-  timing have not run on it. Its B0 ECO (clock tree frozen) ends at
-  -24.8 ps at 1.000 ns on four of the store's forwarding select
-  registers: the worst one's capture clock comes from a clone that the
-  second routing round made of its leaf driver for clock slew, faster
-  than the leaf, and the clone step reads slew but not the setup of the
-  registers it moves.
-- Clock slew at the top: 91.9 ps at TT on `clknet_leaf_99_pkt_clk`,
-  whose `BUFx10` drives 16 clock-gate copies spread over 83 um (the egress
-  queue's output gates 57 to 60 um east of it), and two more leaves at
-  66.3 and 62.1 ps, against sign-off's 60 ps. The routing round's clone
-  step halves only a net's register clock pins, not its clock gates, so it
-  does not split such a leaf.
+- The top on the RTL of main is not signed off at A0 or B0, and flat
+  timing and the SLVT share have not run on a top final database of
+  that RTL. `top_rebuild_13` (flow of this commit) OPEN_TOP13
+  `top_rebuild_12` (flow before) ended at -27.0 ps at SS at 1.000 ns
+  (+14.6 ps at A0) and hold +1.1 ps at FF after its last ECO, and its
+  B0 ECO (clock tree frozen) at -24.8 ps at 1.000 ns on four of the
+  store's forwarding select registers, whose capture clock came from a
+  clone that its second routing round had made for clock slew.
+- Clock slew at the top: `top_rebuild_12` kept 91.9 ps at TT on
+  `clknet_leaf_99_pkt_clk` (16 clock-gate copies spread over 83 um), and
+  66.3 and 62.1 ps on two more leaves of copies, against sign-off's
+  60 ps. The flow of this commit splits such leaves at the tree stage
+  and reads clock gates' pins in the routing round's slew step; no route
+  on it has been read for clock slew yet. A clone that the round leaves
+  for want of setup room leaves its net's slew as it is, and would be a
+  miss of its own.
 - The delivered top, `top_rebuild_7` (flow `e9148d7`, top RTL `79da68a`),
   is the last one with a sign-off run, and it is on the RTL before
   `0549588`, so it still holds two faults at the ports, each a miss:
@@ -188,12 +195,12 @@ Open:
   listed in `signoff/pending`, as is the register file's locked macro
   power.
 
-Next: in the routing round's clone step, split a leaf's clock gates as
-well as its registers and hold back a clone that takes a moved
-register's setup below zero; both are in `flow/scripts/eco_route.tcl`,
-shared with the partition, so the partition's round and everything
-after it run again. Then `make signoff` on `top_rebuild_12`'s
-successor at A0 and B0, with flat timing at both.
+Next: take `top_rebuild_13` on from its last saved stage (the stages
+are stamped by content, so `make THREADS=14 build/mpp_top/eco_last.odb`
+and then `make THREADS=8 final-mpp_top gds-mpp_top` go on from there),
+then `make signoff-mpp_top`, `make b0-mpp_top` and
+`make signoff-mpp_top-b0`, flat timing at A0 and B0, and the SLVT share
+on both top final databases.
 
 ## Use
 
@@ -211,7 +218,7 @@ Verilator, Icarus Verilog, rumur (Debian) for `make model`, and the
 | `make place-parse_engine`, `make place-mpp_top` | the flow through placement, databases under `build/LEVEL/` |
 | `make gds-parse_engine views-parse_engine`, `make gds-mpp_top views-mpp_top` | the flow to GDS and the hand-off views (LEF, Liberty and SPEF for each corner, SDC, netlist) |
 | `make b0-parse_engine`, `make signoff-parse_engine-b0` | the B0 timing ECO on a copy of the signed-off partition, its GDS, and its sign-off at 1.000 ns |
-| `make b0-mpp_top`, `make views-mpp_top-b0`, `make signoff-mpp_top-b0` | the same for the top, on a copy of its A0 final database, with the partition's B0 views and GDS (not run yet) |
+| `make b0-mpp_top`, `make views-mpp_top-b0`, `make signoff-mpp_top-b0` | the same for the top, on a copy of its A0 final database, with the partition's B0 views and GDS (the ECO ran on `top_rebuild_12`; the views and the sign-off run have not run on the RTL of main) |
 | `make signoff` | both levels to GDS and the B0 ECOs, `signoff run` at the partition (A0 and B0) and then at the top (A0 and B0), and every own check with its failing case (hours) |
 | `make flat-timing`, `make flat-timing-b0`, `make vt-share-final`, `make vt-share-b0`, `make latency`, `make check-floorplan-final-LEVEL`, `make scan-data-paths`, `make check-views-bad` | own checks on the routed databases, and the views session's failing case |
 | `make xcheck` | four-state reset simulation in Icarus |
