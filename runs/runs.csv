@@ -50,3 +50,4 @@ top_rebuild_9,mpp_top,clock tree (global route stopped),-0.0222,-0.0797,0.0002,1
 top_rebuild_10,mpp_top,global route (repairs not ended),-0.0412,-0.0756,0.0074,0,not routed,,RTL 1fbfea1 + placement d0aadcb (soft blockage over the upper column channel; ring region east of the store for global placement) + route 6e08dc4 (50 congestion iterations): with the channel blockage alone the ring sat west and the tree ended at -176.5 ps; with the ring region -41.2 ps after the tree at 1.000 ns; first global route 78 overflows after 15 iterations and none after 38 (8 threads); the electrical repair reroutes after every repeater and had not ended after 90 minutes
 top_rebuild_11,mpp_top,ECO (routing rounds running),-0.0688,-7.3180,-0.0007,0,0 (detailed route),90108,RTL 1fbfea1 + placement d0aadcb + route 93fa76e (M7 doubled for the global router; every other M7 track outside the partitions obstructed for the route only; M7 use check) on 7 threads (global route) and 14 (detailed route and ECO): first route 16 min with no overflow (52 min before); global route -4.0 ps hold -0.6 ps; routed -71.9 ps tns -11.7 ns at SS at 1.000 ns; ECO -68.8 ps (no setup swap with over 300 endpoints short) hold +4.2 SS -0.7 FF
 top_rebuild_12,mpp_top,last ECO after routing round 2 (no sign-off run),-0.0270,-0.0562,0.0011,0,0 (detailed route and both round applies),90158,RTL 1fbfea1 + clock pins spaced (pins.tcl) + last ECO before the finish; placement/tree 12 threads; global route 7; detailed route and ECOs 14: tree -42.7 ps; global route +1.6 ps hold +10.0 ps; routed -67.3 ps tns -4.0 ns; ECO -13.7 ps hold -8.5 ps FF; after round 2 -29.9 ps hold -4.3 ps FF; last ECO -27.0 ps (+14.6 ps at 1.0416 ns) hold +1.1 ps FF; clock pin slew 91.9 ps at TT; all at SS at 1.000 ns unless named
+top_rebuild_13,mpp_top,ECO (setup swaps not ended; no sign-off run),-0.0930,-4.5075,-0.0183,0,0 (detailed route),90134,RTL 1fbfea1 + spread gate-copy leaves split at the tree stage (gate_clock.tcl) + clock clone setup check in the routing round (eco_route.tcl); placement/tree/global route 10 threads; detailed route and ECO 14: tree -18.5 ps; global route +0.6 ps hold +9.9 ps; routed -93.0 ps tns -4.5 ns hold -18.3 ps SS -15.4 ps FF; ECO clock root steps to -82.6 ps; all at SS at 1.000 ns; partition rebuilt with SIGNOFF PASS at A0 and B0

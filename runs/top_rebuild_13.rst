@@ -62,3 +62,31 @@ A first start of the tree stage halved leaves by load as well (20 register clock
 counted as 4) and split 171 of the 173 leaves with copies into 489 more buffers, which the nets above
 the leaves would have had to drive; it was stopped before its timing repair, and the rule kept the
 spread alone.
+
+Detailed route (14 threads)
+---------------------------
+
+The route ended with no violation after 12 iterations in 77 minutes (05:08 to 06:30 UTC; 45 minutes
+in ``top_rebuild_12``): 29,908 violations after the 0th, 4,923 after the 1st, 3,759 after the 2nd,
+172 after the 3rd, then 50, 46, 42, 42, 7, 3, 3 and 0. The 0th and 1st iterations took 23 minutes
+each. Wire 1,080,314 um, 861,375 vias, peak 26.5 GB.
+
+ECO (14 threads)
+----------------
+
+At 1.000 ns on the extracted wires (``eco.log``)::
+
+    routed     slow   setup -93.0 ps  tns -4,507.5 ps  hold -18.3 ps
+               typ    setup +141.7 ps                  hold -11.5 ps
+               fast   setup +202.6 ps                  hold -15.4 ps
+
+The routed slack is 25.7 ps worse than ``top_rebuild_12``'s (-67.3 ps); the worst path was not read
+here. The ECO's flavour step took 54 clock net drivers from R to L for slew over 56 ps at the typical
+corner, most of them leaves of the context store's forwarding select registers (60.7 to 77.2 ps),
+and its clock root steps (285 swaps) took setup to -82.6 ps at the slow corner. The setup swaps
+started on 122 short endpoints at 07:02 UTC; they, the routing rounds, the last ECO, the finish and
+the sign-off runs had not ended when this record was written, so the run stops here:
+
+- its clock slew after the ECO, the routing rounds' clone decisions and B0 are not read;
+- the next run of the top goes on from ``routed.odb`` (``make THREADS=14 build/mpp_top/eco.odb`` and
+  on), since the stages are stamped by content.

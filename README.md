@@ -32,7 +32,9 @@ of this commit gave again step for step, and whose whole sign-off runs
 passed again (`top_rebuild_13`). The top on it is not signed off.
 `top_rebuild_13` runs on the flow of this commit, which splits the
 spread leaves of clock-gate copies at the tree stage and checks setup
-room before a clock clone in the routing round; STATUS_TOP13.
+room before a clock clone in the routing round; it is routed with no
+violation (-93.0 ps at SS at 1.000 ns on extracted wires) and did not
+reach its routing rounds, finish or sign-off (its ECO was in its setup swaps when this commit was made).
 `top_rebuild_12`, on the flow before those two changes, went through
 both routing rounds and a last ECO to -27.0 ps at SS at 1.000 ns (+14.6
 ps at A0's 1.0416 ns), hold +1.1 ps at FF and clock slew up to 91.9 ps
@@ -45,7 +47,7 @@ Timing rests on the kit's typical-only SRAM and register file views
 
 | target | specification | measured | run |
 |---|---|---|---|
-| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 28 checks). Top on the RTL of main, flow of this commit, at 1.000 ns: -18.5 ps after the tree, +0.6 ps after the global-route stage (hold +9.9 ps), TABLE_TOP13; no sign-off run (open). On the flow before (`top_rebuild_12`): -27.0 ps after the last ECO (+14.6 ps at 1.0416 ns), hold +1.1 ps at FF. Top on the RTL before `0549588`, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS, hold -4.4 ps at FF on 9 endpoints | `top_rebuild_13`, `top_rebuild_12`, `top_rebuild_7` |
+| packet clock, A0 | 960 MHz (1.0416 ns) at SS, 0.63 V, 100 C | partition signed off: setup +34.1 ps, hold +4.9 ps (SIGNOFF PASS, 28 checks). Top on the RTL of main, flow of this commit, at 1.000 ns: -18.5 ps after the tree, +0.6 ps after the global-route stage (hold +9.9 ps), -93.0 ps routed on extracted wires (tns -4.5 ns), hold -18.3 ps at SS and -15.4 ps at FF; -82.6 ps after the ECO's clock root steps (its setup swaps not ended at this commit) no sign-off run (open). On the flow before (`top_rebuild_12`): -27.0 ps after the last ECO (+14.6 ps at 1.0416 ns), hold +1.1 ps at FF. Top on the RTL before `0549588`, sign-off in parts at 1.0416 ns: setup +12.9 ps at SS, hold -4.4 ps at FF on 9 endpoints | `top_rebuild_13`, `top_rebuild_12`, `top_rebuild_7` |
 | packet clock, B0 | 1.0 GHz by timing ECO | partition signed off at 1.000 ns with its clock tree frozen, after 2 threshold-voltage swaps on the A0 database: setup +0.03 ps, hold +4.9 ps (SIGNOFF PASS, 30 checks). Top: the B0 ECO (`make b0-mpp_top`, clock tree frozen) on `top_rebuild_12`'s A0 database ended at -24.8 ps at 1.000 ns behind a routing round's clock clone; no top B0 sign-off run (open) | `top_rebuild_13`, `top_rebuild_12` |
 | throughput, 4 transitions | at least 480 Mpps | 480.0 Mpps, and 480.0 with every packet resuming | bench `workload` (`pe_signoff_9`) |
 | resume to `vec_out_valid` | at most 5 cycles | 3 cycles, measured on 12 and 427 vectors free of contention | `make latency` (this commit) |
@@ -98,7 +100,14 @@ The top `mpp_top` is not signed off on the RTL of main. In
 leaves of clock-gate copies spread over 61 to 101 um into 12 parts (8
 more leaf buffers) and ended at -18.5 ps at 1.000 ns (-42.7 ps in
 `top_rebuild_12`); the global-route stage ended at +0.6 ps and hold
-+9.9 ps on the router's parasitics, with no overflow. STATUS2_TOP13
++9.9 ps on the router's parasitics, with no overflow (60 minutes at 10
+threads). The detailed route ended with no violation after 12
+iterations in 77 minutes at 14 threads (peak 26.5 GB), at -93.0 ps at
+SS at 1.000 ns on extracted wires (tns -4.5 ns) and hold -18.3 ps at SS
+and -15.4 ps at FF. The ECO's clock root steps (285 swaps) took setup
+to -82.6 ps; its setup swaps on 122 short endpoints had not ended when
+this commit was made, so the routing rounds, the last ECO, the finish
+and sign-off have not run on this flow.
 In `top_rebuild_12`, on the flow before, the detailed route ended with
 no violation, the ECO took the extracted -67.3 ps to -13.7 ps, the two
 routing rounds' applies (the first after one `DRT-1231` retry) left
@@ -151,7 +160,9 @@ Open:
 
 - The top on the RTL of main is not signed off at A0 or B0, and flat
   timing and the SLVT share have not run on a top final database of
-  that RTL. `top_rebuild_13` (flow of this commit) OPEN_TOP13
+  that RTL. `top_rebuild_13` (flow of this commit) is routed with no
+  violation at -93.0 ps at 1.000 ns (25.7 ps worse than `top_rebuild_12`'s
+  route, the worst path not yet read), and its ECO had not ended.
   `top_rebuild_12` (flow before) ended at -27.0 ps at SS at 1.000 ns
   (+14.6 ps at A0) and hold +1.1 ps at FF after its last ECO, and its
   B0 ECO (clock tree frozen) at -24.8 ps at 1.000 ns on four of the
